@@ -1,0 +1,495 @@
+Aflao-KPF interface
+===================
+
+This document describes what you see at the ports of ``kpf_top``: the
+signals, the formats that travel on them, the registers, and the outcome
+wherever two requests meet on one key, bank, slot or hold bank. It is written
+to be verified from. The pipeline and floorplan are in the Aflao-KPF
+specification.
+
+Ports
+-----
+
+Every output is driven from a register. Every transfer is valid/ready: it
+happens on a rising clock edge where both are high. A sender may not withdraw
+``valid`` or change the data until the transfer happens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 800 MHz
+   * - ``pcie_clk``
+     - in
+     - 1
+     - 
+     - south
+     - doorbell clock, 500 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``pcie_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - doorbell-side reset, active low
+   * - ``din_valid``, ``din_data[511:0]``
+     - in
+     - 1, 512
+     - core
+     - west
+     - descriptors and configuration packets
+   * - ``din_ready``
+     - out
+     - 1
+     - core
+     - west
+     - 
+   * - ``dout_valid``, ``dout_data[639:0]``
+     - out
+     - 1, 640
+     - core
+     - east
+     - released descriptors, ``[511:0]`` as received and ``[639:512]`` the sidecar
+   * - ``dout_ready``
+     - in
+     - 1
+     - core
+     - east
+     - 
+   * - ``fch_req_valid``, ``fch_req_data[95:0]``
+     - out
+     - 1, 96
+     - core
+     - north
+     - memory read requests
+   * - ``fch_req_ready``
+     - in
+     - 1
+     - core
+     - north
+     - 
+   * - ``fch_rsp_valid``, ``fch_rsp_data[255:0]``
+     - in
+     - 1, 256
+     - core
+     - north
+     - read responses, in any order
+   * - ``fch_rsp_ready``
+     - out
+     - 1
+     - core
+     - north
+     - high whenever the core is out of reset
+   * - ``db_valid``, ``db_data[63:0]``
+     - in
+     - 1, 64
+     - pcie
+     - south
+     - doorbell records
+   * - ``db_ready``
+     - out
+     - 1
+     - pcie
+     - south
+     - 
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable and test mode, held at 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - 
+     - south
+     - scan chains (14 on ``core_clk``, 2 on ``pcie_clk``)
+
+Formats
+-------
+
+Descriptor
+~~~~~~~~~~
+
+A descriptor is 64 bytes on ``din_data``. Bits ``[127:0]`` are the control
+segment, and SGE *n* (0 to 2) is at ``[128 + 128n +: 128]``.
+
+.. list-table:: Control segment
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - opcode
+     - ``0x01`` send, ``0x02`` local invalidate (LOCAL_INV), ``0x10``
+       register write, ``0x11`` cache flush. Any other value is handled as a
+       send.
+   * - ``[12:8]``
+     - slot
+     - send-queue slot, 0 to 31
+   * - ``[31:16]``
+     - WQE index
+     - position of the descriptor in its send queue
+   * - ``[33:32]``
+     - SGE count
+     - 0 to 3; SGEs at and above the count are not looked up
+   * - ``[95:64]``
+     - invalidate key
+     - LOCAL_INV only: the lkey to invalidate
+   * - others
+     - reserved
+     - carried to the output unchanged
+
+.. list-table:: Scatter-gather entry (SGE)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - byte count
+   * - ``[63:32]``
+     - lkey
+   * - ``[127:64]``
+     - address
+
+An lkey holds a 24-bit key index in ``[31:8]`` and a key byte in ``[7:0]``.
+The block caches and fences contexts by key index. The key byte is only
+compared with the context.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A register write carries the register address in ``[23:16]`` and the value in
+``[127:64]`` of the control segment. A flush carries nothing else. Both are
+consumed by the block and never appear on ``dout_``.
+
+Doorbell record
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[4:0]``
+     - slot
+   * - ``[31:16]``
+     - producer index
+   * - others
+     - ignored
+
+Context
+~~~~~~~
+
+A context is 16 bytes in memory, at the address given in `Context address`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - base address
+   * - ``[95:64]``
+     - length in bytes
+   * - ``[111:96]``
+     - protection domain (PD)
+   * - ``[115:112]``
+     - rights: ``[112]`` local read, ``[113]`` local write, ``[114]`` remote
+       read, ``[115]`` remote write
+   * - ``[119]``
+     - valid
+   * - ``[127:120]``
+     - key byte
+
+Fetch request and response
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``fch_req_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - byte address
+   * - ``[67:64]``
+     - tag
+   * - ``[68]``
+     - kind: 0 reads a 16-byte context, 1 reads an 8-byte page-table entry
+   * - ``[95:69]``
+     - zero
+
+.. list-table:: ``fch_rsp_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[127:0]``
+     - data: the context, or the page-table entry in ``[63:0]``
+   * - ``[131:128]``
+     - tag of the request
+   * - ``[132]``
+     - error
+   * - ``[255:133]``
+     - ignored
+
+At most 16 reads are outstanding, each with its own tag. A response returns
+the tag of its request and may come in any order. The block never issues a
+second request with a tag whose response has not arrived, and it accepts a
+response in every cycle outside reset. A response with the error bit set is
+taken as an invalid context (all zero).
+
+The memory partner shares ``core_rst_n``. After a core reset it must not send
+a response to a request issued before the reset.
+
+Page-table entry
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[0]``
+     - valid
+   * - ``[51:12]``
+     - physical frame of a 4 KiB page of the key table
+   * - others
+     - ignored
+
+Context address
+~~~~~~~~~~~~~~~
+
+The context of key index *i* lies at one of two places, chosen by
+``MODE.translate``.
+
+- With ``translate`` at 0 the key table is physically contiguous. The
+  context is read at ``KEY_TABLE_BASE + 16 i``, with base bits ``[3:0]``
+  taken as zero.
+- With ``translate`` at 1 the key table is paged. Page number
+  ``p = i[23:8]`` has its page-table entry at ``PAGE_TABLE_BASE + 8 p``,
+  with base bits ``[2:0]`` taken as zero. The context is read at
+  ``{frame, i[7:0], 4'b0000}``. An invalid entry, or an error on the
+  page-table read, gives an invalid context and no context read.
+
+Translations are cached in the two translation banks. A page-table read is
+issued only when the page is not cached.
+
+Sidecar
+~~~~~~~
+
+``dout_data[639:512]`` is the sidecar *S*. SGE *n* has 40 bits at
+``S[40n +: 40]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the SGE field
+     - Field
+     - Value
+   * - ``[0]``
+     - key valid
+     - context valid and its key byte equal to ``lkey[7:0]``
+   * - ``[1]``
+     - PD match
+     - context PD equal to the slot's PD
+   * - ``[2]``
+     - rights
+     - context grants local read
+   * - ``[3]``
+     - bounds
+     - ``base <= address`` and ``address + byte count <= base + length``,
+       computed without overflow
+   * - ``[35:4]``
+     - offset
+     - ``address - base``, low 32 bits
+   * - ``[39:36]``
+     - zero
+     - 
+
+Bits ``[35:1]`` are zero when the key is not valid. Every field of an SGE at
+or above the SGE count is zero, and so is every SGE field of a LOCAL_INV.
+``S[120]`` is set when the descriptor was released because its slot was
+disabled (see `Slot disable`_). Every SGE field is then zero.
+``S[127:121]`` are zero.
+
+An SGE whose key is invalid or whose checks fail is still released, with its
+status as computed.
+
+Registers
+---------
+
+The registers are written by register-write packets on ``din_`` and cannot be
+read. Each is set to its reset value by ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - ``0x00``
+     - ``KEY_TABLE_BASE``
+     - 64
+     - 0
+     - physical base of the contiguous key table
+   * - ``0x01``
+     - ``PAGE_TABLE_BASE``
+     - 64
+     - 0
+     - physical base of the page table
+   * - ``0x02``
+     - ``MODE``
+     - ``[0]`` translate
+     - 0
+     - selects the context address
+   * - ``0x20 + s``
+     - ``SLOT_CONFIG[s]``
+     - ``[15:0]`` PD, ``[16]`` enable
+     - 0
+     - slot *s*, 0 to 31
+
+A write to any other address is consumed and has no effect.
+
+Operation
+---------
+
+Release
+~~~~~~~
+
+Each send and LOCAL_INV descriptor appears once on ``dout_``, unchanged in
+``[511:0]`` and with its sidecar. Descriptors of one slot leave in the order
+in which they were accepted. Between slots the order is free.
+
+A descriptor of an enabled slot is released once three conditions hold:
+
+- every SGE below the SGE count has its context,
+- its slot is valid in the doorbell table, and
+- ``(producer index - WQE index) mod 2^16`` lies between 1 and 32,767.
+
+A slot becomes valid with its first doorbell record after a reset of either
+domain, and each record replaces the slot's producer index. The producer index
+of a valid slot is taken as a 16-bit modular count, so a doorbell behind the
+current one moves it back. Upstream must present a descriptor only after its
+doorbell record has been sent, so the comparison is a consistency gate and not
+flow control. After a reset of either domain the host must ring every active
+slot again.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor whose keys hit in the cache, without two new keys on one context
+bank, leaves 10 core cycles after the edge that accepted it. The block accepts
+and releases one such descriptor per cycle, on one slot or many. A descriptor
+waiting for a miss holds its window entries, so at most ``KW_ENTRIES / 3``
+descriptors with three keys new to the window can wait. Repeated keys take no
+new entry.
+
+Keys that meet
+~~~~~~~~~~~~~~
+
+Each key index is fetched from memory once for every window entry that holds
+it. Two SGEs, in one descriptor or in descriptors accepted while the first
+entry is still open, that name one key index share one entry and one lookup.
+
+LOCAL_INV
+~~~~~~~~~
+
+A LOCAL_INV for key index *K* on slot *Q* fences *K* within *Q* from its
+acceptance, whether or not *K* is cached or in the window.
+
+- A later descriptor of *Q* that names *K* uses a context read after the
+  fence drops.
+- Descriptors of *Q* accepted before the LOCAL_INV, and descriptors of every
+  other slot, may use the context cached before the fence. Whether a
+  descriptor of another slot that names *K* sees the old or the new context
+  is free.
+- The fence drops at the LOCAL_INV's own transfer on ``dout_``. From then on
+  *K* is not in the cache, and a fetch of *K* that was in flight fills only
+  the window entries that asked for it.
+
+The memory partner must make every read issued after that transfer return
+the context as the execution engine leaves it after the invalidate. At most
+8 LOCAL_INVs can be between acceptance and release. A ninth waits at the
+input.
+
+Flush
+~~~~~
+
+A flush removes every context and translation from the caches. Descriptors
+accepted before it may use contexts cached before it. Every descriptor
+accepted after it uses contexts read from memory after it. While the caches
+are swept (about 260 cycles) no descriptor is accepted.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+Writes take effect in stream order. A write to ``SLOT_CONFIG[s]`` that leaves
+the slot enabled waits at the input until slot *s* holds no descriptor.
+A write to any other register waits until the block is idle: no descriptor
+held, no read outstanding and no window entry in use. While a write waits,
+nothing behind it is accepted.
+
+Slot disable
+~~~~~~~~~~~~
+
+A write that clears ``SLOT_CONFIG[s].enable`` takes effect at once. Every
+descriptor of slot *s* then leaves in order, without waiting for its keys or
+its doorbell, with ``S[120]`` set and every SGE field zero. A descriptor
+accepted for a disabled slot is handled the same way, and no key of it is
+looked up. Window entries of such descriptors stay allocated until their
+reads have returned.
+
+Hold buffer banks
+~~~~~~~~~~~~~~~~~
+
+The hold buffer has two banks. A descriptor is written into a bank that is
+not read on the same edge, and is never read before it has been written. This
+is not visible at the ports, except that the input waits a cycle when the
+only bank with a free slot is being read.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously inside the
+block. A reset must be held low for at least 20 ns, which covers 10
+``pcie_clk`` and 16 ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears the descriptor path, window, fence table, release queues,
+       outstanding reads, registers, and the doorbell FIFO and slot table.
+       After release the caches are swept, with ``din_ready`` low, for about
+       260 cycles.
+   * - ``pcie_rst_n``
+     - Clears the doorbell FIFO on both sides and every slot's valid bit.
+       Descriptors held in the block stay, and wait for new doorbells.
+
+A ready output falls as soon as a reset that covers the logic behind it is
+asserted, before the next clock edge, so no port accepts a transfer on any
+edge while its logic is in reset. ``din_ready`` and ``fch_rsp_ready`` fall
+with ``core_rst_n``. ``db_ready`` falls with either reset and rises only once
+both sides of the doorbell FIFO are out of reset. ``dout_valid`` and
+``fch_req_valid`` are low from the first ``core_clk`` edge of a core reset.
