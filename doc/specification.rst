@@ -1,0 +1,533 @@
+Aflao-KPF specification
+=======================
+
+Aflao-KPF is the transmit key-context prefetcher of an RDMA SmartNIC. It scans
+64-byte send descriptors ahead of the execution engine, resolves the local key
+of each of their three scatter-gather entries (SGEs) against a cache of 1,024
+key contexts, reads missing contexts from memory, and releases every
+descriptor in queue order with a 128-bit resolved sidecar. The block is
+``kpf_top``, one flat block on ASAP7 with about 50,000 standard cells and 14
+SRAM macros. What you see at its ports and registers, and the outcome wherever
+two requests meet, is fixed in the Aflao-KPF interface. This document
+describes the design behind it and its physical plan.
+
+.. list-table:: Clocks, modes and parameters
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``core_clk``
+     - 1.25 ns (800 MHz) at SS, 0.63 V, 100 C
+   * - ``pcie_clk``
+     - 2.0 ns (500 MHz), asynchronous to ``core_clk``
+   * - ``func`` mode
+     - both clocks at speed, ``scan_en`` and ``test_mode`` at 0
+   * - ``shift`` mode
+     - both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1
+   * - ``KW_ENTRIES``
+     - key window entries, accepted range 16 to 48, planned 32
+
+Units
+-----
+
+Every core unit runs on ``core_clk`` with a synchronous reset. Only the write
+side of the doorbell FIFO runs on ``pcie_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``db_ingress``
+     - 16-entry asynchronous FIFO of doorbell records (slot and producer
+       index) with Gray pointers, and the slot table of 32 producer indices
+       with their valid bits
+   * - ``scanner``
+     - two-entry input skid buffer, decode, register writes and their wait
+       rules, flush start
+   * - ``key_window``
+     - ``KW_ENTRIES`` entries, each a key index, its context, a state and a
+       reference count. Matches three keys against every entry in one cycle,
+       merges repeats within and across descriptors, allocates.
+   * - ``fence_table``
+     - 8 rows, one for each LOCAL_INV between acceptance and drop (key index,
+       queue), matched in the same cycle as the window
+   * - ``order_ctl``
+     - life cycle of one window entry, written as a hierarchical concurrent
+       state machine with one flop per state and priorities set by predicates
+   * - ``ctx_xbar``
+     - three lookup ports to four context banks, arbitration per bank, 128-bit
+       returns
+   * - ``ctx_bank`` (4)
+     - tag macro 128x64 with two 32-bit ways per set, data macro 256x128, way
+       compare, LRU, fill
+   * - ``xlat_bank`` (2)
+     - 256x64 macro holding page-table entries of the key table, used on the
+       miss path only
+   * - ``fetch_unit``
+     - miss queue, 16 outstanding reads with 4-bit tags, page walk then context
+       read, fill, cache sweep
+   * - ``hold_buffer``
+     - two banks of two 64x256 macros side by side (64 x 512 bits each), 128
+       descriptor slots, a free list per bank
+   * - ``release``
+     - linked list of hold slots per queue, readiness of the first two
+       descriptors of each queue, round-robin pick, sidecar, output skid buffer
+
+A key index selects its context bank, tag set, translation bank and
+translation set through the fixed XOR folds ``ctx_bank_of``, ``ctx_set_of``,
+``xlat_bank_of`` and ``xlat_set_of`` of ``kpf_pkg``. The tag macro has no write
+mask, so a fill reads its set again before it writes both ways. SRAMs, clock
+gates and synchronizers sit behind the wrappers ``kpf_sram_tag``,
+``kpf_sram_ctx``, ``kpf_sram_xlat``, ``kpf_sram_hold``, ``kpf_clock_gate``,
+``kpf_sync_bit`` and ``kpf_reset_sync``.
+
+Pipeline
+--------
+
+Stages are counted by ``core_clk`` edge after the edge E0 that takes the
+descriptor from ``din_``. Stage P\ *n* is the cycle that ends at edge E\ *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P1
+     - decode at the head of the skid buffer, window and fence match,
+       entry and hold slot allocation, written at E1 with the hold write
+   * - P2
+     - crossbar grant, tag macro address
+   * - P3
+     - tag out, way compare, data macro address
+   * - P4
+     - data out, registered in the bank
+   * - P5
+     - 128-bit return through the crossbar, entry written and ready
+   * - P6
+     - readiness of the first two descriptors of every queue registered
+   * - P7
+     - round-robin pick registered, which fixes the hold read of E8
+   * - P8
+     - hold macro read
+   * - P9
+     - hold data out, three window contexts selected, reference counts
+       released
+   * - P10
+     - sidecar computed into the output register, ``dout_valid``
+
+A descriptor whose keys hit in the cache therefore raises ``dout_valid`` at
+E10. The hit latency is 10 cycles against the specification's limit of 13,
+which is set by the execution engine's prefetch distance. The crossbar and the
+way compare get no further stage. The window match at P1 and the sidecar at
+P10 are the longest stages, and both are timed at the first synthesis.
+
+A key that binds to an entry that already holds its context skips P2 to P5.
+Such a descriptor can be ready at E2, picked at E3 and read from the hold
+buffer at E4. Two new keys on one context bank in one cycle are looked up one
+after the other, and a fill takes its bank ahead of lookups. Because readiness
+is kept for the first two descriptors of each queue, one queue can be picked
+on consecutive cycles.
+
+Hold buffer banks
+~~~~~~~~~~~~~~~~~
+
+A descriptor is written into the hold buffer at E1, always in the bank that is
+not read at E1. The read of E1 is known during P1 from the pick registered at
+E0, so P1 allocates a slot in the other bank. If that bank has no free slot,
+the descriptor waits at P1 for a cycle. A descriptor is therefore written
+three edges before its earliest read at E4, and a bank never sees a read and a
+write at one edge. Waiting for a bank that is free of reads after P1 is not
+allowed, because a merged ready descriptor could then be picked and read
+before its write.
+
+Key window
+----------
+
+An entry is allocated at E1 and its reference count falls at E9. The P1 that
+follows can allocate it again, so an entry is out of use for about 9 cycles.
+At one descriptor per cycle with three keys new to the window, 27 entries are
+in use. ``KW_ENTRIES`` must be at least three times the entry life in cycles.
+With 32 entries one register stage can be added inside the life, and each
+further stage costs 3 entries, up to the 48 of the accepted range.
+
+A descriptor that waits for a miss keeps its entries. At most
+``KW_ENTRIES``/3 descriptors with three new keys each can wait (10 with 32
+entries), and then the input stops until the miss returns, whatever the queue
+of the next descriptor. Repeated keys take no new entry. A per-slot store for
+waiting sidecars would remove this limit but costs 16,384 flops, and it is not
+built.
+
+An entry is freed when its reference count is zero and it holds its context,
+and never while a lookup or a fetch for it is outstanding.
+
+Ordering and fences
+-------------------
+
+Descriptors of one queue are released in the order in which they were
+accepted. Between queues the order is free.
+
+At P1, an SGE with key index *K* in queue *Q* binds as follows. If the fence
+table holds rows for (*K*, *Q*), the SGE binds behind the youngest such row,
+to an open entry for *K* that waits on that row or else to a new entry that
+waits on it. Without such a row the SGE binds to an open entry for *K* that
+waits on no row, or else to a new entry that starts its lookup at once.
+Repeats among the three SGEs bind to one entry, and the reference count counts
+every SGE that binds.
+
+LOCAL_INV
+~~~~~~~~~
+
+A LOCAL_INV for *K* in queue *Q* takes a fence row at acceptance, whether or
+not *K* has an entry or is cached. A ninth LOCAL_INV waits at P1 for a free
+row. Later descriptors of *Q* that name *K* bind to a new entry behind the row,
+while descriptors of other queues keep binding to the open entry for *K*.
+
+The row drops at the LOCAL_INV's own transfer on ``dout_`` (the drop edge is
+registered one cycle after the handshake). At the drop:
+
+- every entry that waits on the row starts its lookup,
+- the open entry for *K* that waits on no row is closed to new binders,
+- *K* is invalidated in its bank ahead of any lookup granted in the cycle
+  that the invalidate reaches the bank or later, and
+- every fetch of *K* in flight is marked stale. A stale fetch fills only the
+  entries that asked for it, never the cache or a translation bank.
+
+The block cannot see when the execution engine has carried out the
+invalidate, and the refetch that follows the drop can reach memory before
+that. The memory partner must therefore order every read issued after the
+LOCAL_INV's transfer behind the engine's update of the context (see
+`Integration rules`_). The block has no port from the engine, so this
+order is left to the memory partner.
+
+A descriptor waits only for fence rows accepted before it in its own queue,
+and every such row drops when an earlier descriptor of that queue is
+released, so no wait cycle can form.
+
+Flush
+~~~~~
+
+A flush closes every window entry to new binders, marks every fetch in flight
+stale, including one allocated in the flush cycle, and sweeps every tag and
+translation set. No descriptor passes P1 while the sweep runs, and
+``din_ready`` is low. Entries bound before the flush keep their contexts.
+
+Register writes
+---------------
+
+Register writes take effect at P1 in stream order. A write to
+``SLOT_CONFIG[s]`` that leaves slot *s* enabled waits at P1 until the slot
+holds no descriptor, so that no descriptor of the slot is checked against a PD
+that was written after it. A write to any other register waits until the
+block is idle: no descriptor held, no read outstanding and no window entry in
+use. Nothing behind a waiting write passes P1.
+
+A write that clears ``SLOT_CONFIG[s].enable`` never waits. From its P1 edge
+every descriptor of slot *s* counts as ready, without its contexts or its
+doorbell, and leaves in order with ``S[120]`` set and every SGE field zero. A
+descriptor that is accepted while its slot is disabled binds no key and leaves
+the same way. Window entries of released descriptors stay allocated until
+their reads return. The write does not wait, because a slot can hold
+descriptors whose doorbell never comes (after a PCIe reset, until the host
+rings again), and a waiting write would block the whole input stream.
+
+Doorbells
+---------
+
+A doorbell record crosses into the core through the FIFO and replaces the
+producer index of its slot in the slot table. A slot becomes valid with its
+first record after a reset of either domain. A descriptor of an enabled slot
+needs a valid slot and a WQE index below the producer index by the modular
+compare of the Aflao-KPF interface, section Release. Upstream sends the
+doorbell before the descriptor, so the compare only guards against a
+descriptor that outruns its doorbell through the FIFO and is not flow control.
+
+Resets
+------
+
+Both resets are asserted asynchronously. Each domain takes its reset through
+``kpf_reset_sync``, which asserts at once and releases on the second edge of
+its own clock. Either reset also resets both sides of the doorbell FIFO and
+the slot valid bits. Only the reset synchronizers and the flops that clear the
+ready outputs have asynchronous resets. Every other flop is reset at an edge
+of its clock while its reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Cleared
+     - Kept
+     - After release
+   * - ``core_rst_n``
+     - descriptor path, window, fence table, release queues, fetch tracker,
+       registers, both sides of the doorbell FIFO, slot table
+     - nothing
+     - every slot is disabled by its register reset value, and the caches are
+       swept with ``din_ready`` low
+   * - ``pcie_rst_n``
+     - both sides of the doorbell FIFO and every slot valid bit
+     - held descriptors, window, caches, registers
+     - held descriptors wait for new doorbells
+
+A ready output is cleared by the asynchronously asserted output of the reset
+synchronizer, so no port takes a transfer on the first edge of a reset.
+``db_ready`` falls with either reset and rises only after a two-stage
+synchronizer in ``pcie_clk`` shows the core side of the FIFO out of reset.
+This doorbell-ready hold keeps a record from entering a FIFO whose read side is
+still clearing.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 20 ns, which is 10 ``pcie_clk`` and
+16 ``core_clk`` cycles. The length is set by the doorbell FIFO, which either
+reset clears on both sides, and by the slower clock.
+
+Within the assertion each side of the FIFO must see one edge of its own clock,
+which clears its pointer, its pointer synchronizer and, on the PCIe side, both
+stages of the doorbell-ready hold. That edge must come before the other side
+samples them, which it starts two edges of its own clock after the release. On
+the PCIe side the edge can come a whole ``pcie_clk`` cycle after the
+assertion, so with the phase between the clocks two ``pcie_clk`` cycles cover
+the FIFO. The rule of 10 cycles leaves the rest as margin for the reset nets,
+the recovery and removal times of the synchronizer flops and a reset source
+that is synchronous to neither clock. Every core unit needs only one edge in
+reset. Verification applies each reset at exactly this length, alone and
+together.
+
+Integration rules
+-----------------
+
+When you place the block, its neighbours must keep these rules:
+
+- Upstream presents a descriptor on ``din_`` only after its doorbell record
+  has been sent on ``db_``.
+- After a reset of either domain, the host rings every active slot again.
+  After a core reset it also writes the registers, because every slot is
+  disabled until its ``SLOT_CONFIG`` is written.
+- The memory partner shares ``core_rst_n`` and sends no response to a request
+  issued before a core reset.
+- Every read issued after a LOCAL_INV's transfer on ``dout_`` returns the
+  context as the execution engine leaves it after the invalidate.
+- Each reset is held low for at least the length given in `Minimum reset
+  length`_.
+- ``scan_en`` and ``test_mode`` are held at 0 in functional use.
+- The top level keeps its through routes on the M7 tracks that the block
+  leaves open (see `Layers`_).
+
+Clocking
+--------
+
+Each clock has its own tree. Trunk nets, from the root to the buffer level
+above the leaf buffers, route on M6 and M7 only, with double width and
+spacing. A script on the routed database shows that every trunk segment is on
+M6 or M7.
+
+Skew is at most 80 ps within each tree. Transition is at most 45 ps on clock
+nets and 75 ps on data nets, at every corner. The SDC limits the slew on clock
+paths, so an own check reads the slew at every pin of both trees (buffers,
+gates and clock pins) on the final layout at every corner and mode, and fails
+``make signoff`` where one is over. The tree is built to meet the limit at the
+slow corner.
+
+Macro clock pins are moved from the separate macro tree that clock tree
+synthesis builds onto the register tree. The hold macros are tapped about 30
+ps early, which cuts the hold buffers in their channels. The macros are
+clustered so that their clock arrivals stay close.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - uncertainty
+     - 38 ps
+     - 10 ps
+   * - on-chip variation on cells and nets
+     - 5% late
+     - 5% early
+   * - aging at SS
+     - 5% late on cells, on top of OCV
+     - none
+   * - macros with only a typical view
+     - 10%
+     - 10%
+
+A ``core_clk`` path has 1,212 ps after uncertainty. With both late derates
+applied (1.05 x 1.05) a path fits when its underated delay is at most about
+1,099 ps. A path with 1,120 ps of cell delay passes with OCV alone by 36 ps
+and fails with aging by 23 ps, and ``signoff`` times setup without the aging
+derate. An own check therefore times setup at SS on the final netlist and SPEF
+with the 5% aging derate on top of OCV, in every mode, and fails ``make
+signoff`` on any negative slack.
+
+Port budgets count from the mean clock arrival at the port registers. Every
+port is registered inside the block, so no path runs from port to port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Outside the block
+     - Inside, after uncertainty
+   * - west
+     - ``din_``
+     - ``core_clk``
+     - 500 ps
+     - 712 ps
+   * - east
+     - ``dout_``
+     - ``core_clk``
+     - 560 ps
+     - 652 ps
+   * - north
+     - ``fch_``
+     - ``core_clk``
+     - 680 ps
+     - 532 ps
+   * - south
+     - ``db_``
+     - ``pcie_clk``
+     - 1.0 ns
+     - 962 ps
+   * - south
+     - ``scan_in``, ``scan_out``
+     - 10 ns in ``shift``
+     - 3 ns
+     - 6,962 ps
+
+The Gray pointers and the reset paths between the clocks are bounded at
+1.0 ns, less than a period of either clock, so that at most one bit of a
+pointer is in flight when it is sampled.
+
+Layers
+------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The top level routes
+through the block on one third of the M7 tracks, in a regular pattern that the
+Aflao-KPF floorplan records. While the block is routed, a routing blockage
+keeps those tracks free. The blockage is not written into the block's LEF
+view. The LEF obstructs the M7 tracks that the block uses and leaves the
+reserved ones open, so that the top-level router can use them. Supply via
+stacks also stay off the reserved tracks. An own check on the final layout
+confirms that no block shape lies on a reserved M7 track and that the LEF
+leaves every reserved track open. The clock trunks share the remaining M7
+tracks with M6.
+
+Power grid
+----------
+
+Rails run on M1 and M2. M5 straps are stacked down to M2 and up to M8, with at
+least one VDD and one VSS strap in every channel and in every row segment that
+a macro cuts off, found by query. M5 straps also cross the macros to their M4
+power pins. M8 and M9 form the upper mesh, and each M8 strap is centred on a
+rail of its own net.
+
+Static IR drop is at most 2% on each rail. For the analysis each 256x128 macro
+counts at 5 mW and each smaller macro at 3 mW, 50 mW for the 14 macros.
+
+Threshold voltages
+------------------
+
+Flops and clock buffers use LVT cells, which are unrestricted. SLVT cells make
+up at most 35% of the cells, counted by an own check on the final netlist.
+
+Test
+----
+
+The block has full scan with clock gating. Flops map to DFFHQN at synthesis,
+and an odb script swaps them to SDFH scan flops before the outline is sized.
+The 16 chains (14 on ``core_clk`` and 2 on ``pcie_clk``) are stitched by
+location. No chain ends on the first stage of a synchronizer, because that
+flop captures an asynchronous input and its value would be the first bit
+shifted out. Every ``kpf_clock_gate`` is an ICG cell with its test enable on
+``scan_en``. The reset synchronizers and the ready-clearing flops keep their
+asynchronous resets and are not scanned, and in ``test_mode`` each reset is
+taken from its pin. An own simulation shifts a pattern through every chain.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.2:1 at 48% starting utilization, counting the
+macros and the standard cells after the scan swap, with taps. It is fixed at
+RTL freeze.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - context data
+     - 4
+     - 16.72 x 84.0
+     - 4 x 1,404
+   * - ``fakeram7_128x64``
+     - tag
+     - 4
+     - 16.72 x 21.6
+     - 4 x 361
+   * - ``fakeram_256x64``
+     - translation
+     - 2
+     - 16.72 x 42.0
+     - 2 x 702
+   * - ``fakeram7_64x256``
+     - hold
+     - 4
+     - 33.25 x 46.8
+     - 4 x 1,556
+   * - total
+     - 
+     - 14
+     - 
+     - 14,690
+
+The core area is the sum of the macro and standard-cell areas divided by
+0.48, and its width is the square root of 1.2 times that area. As a first cut,
+a storage of about 14,500 flops puts the cells near 12,000 um2 and the
+core near 55,600 um2 (about 258 x 215 um). The floorplan run takes the cell
+area from the netlist after the scan swap and computes the outline, and the
+Aflao-KPF floorplan gives the final figures and the extent of each region.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west strip
+     - input skid buffer, decode, registers, with the ``din_`` pins on M4
+       along the west edge
+   * - north, centre and west
+     - the four context bank columns (tag macro above data macro, 105.6 um
+       tall), with the crossbar, window and fence table directly below them
+   * - north-east
+     - both translation macros and the fetch unit, under the ``fch_`` pins
+   * - south-east
+     - the hold group, two columns of two hold macros (93.6 um tall) back to
+       back, bank 0 facing west and bank 1 facing east
+   * - east strip
+     - release, sidecar and output register, with the ``dout_`` pins on M4
+       along the east edge
+   * - south-west
+     - doorbell FIFO and slot table beside the ``db_`` pins, and the clock,
+       reset and scan pins
+
+The bank columns and the hold group do not share an x range, because stacked
+they would leave too little height between them for the window. Every macro
+has its pins on M4 along one edge, and that edge faces its logic across a
+channel of at least 10 um for tag, data and translation macros. Each hold
+column has its own channel of at least 20 um, which holds the read mux and the
+hold buffers for the 1,042 signal pins of its two macros. Macros sit flush
+with the core edge or at least 14 um from it. Scripts find macros and pins by
+query.
