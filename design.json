@@ -1,28 +1,93 @@
 {
   "top": "kpf_top",
   "files": [
-    "rtl/kpf_pkg.sv"
+    "rtl/kpf_pkg.sv",
+    "rtl/address_adder.sv",
+    "rtl/cache_sweep.sv",
+    "rtl/ctx_bank.sv",
+    "rtl/ctx_xbar.sv",
+    "rtl/db_fifo.sv",
+    "rtl/db_ingress.sv",
+    "rtl/fence_table.sv",
+    "rtl/fetch_unit.sv",
+    "rtl/free_search.sv",
+    "rtl/hold_buffer.sv",
+    "rtl/key_window.sv",
+    "rtl/kpf_clock_gate.sv",
+    "rtl/kpf_reset_sync.sv",
+    "rtl/kpf_sram_ctx.sv",
+    "rtl/kpf_sram_hold.sv",
+    "rtl/kpf_sram_tag.sv",
+    "rtl/kpf_sram_xlat.sv",
+    "rtl/kpf_sync_bit.sv",
+    "rtl/kpf_top.sv",
+    "rtl/order_ctl.sv",
+    "rtl/output_buffer.sv",
+    "rtl/release_queues.sv",
+    "rtl/release_unit.sv",
+    "rtl/round_robin_arbiter.sv",
+    "rtl/scanner.sv",
+    "rtl/sidecar.sv",
+    "rtl/xlat_bank.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pcie_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pcie_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pcie_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pcie_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kpf_tb",
-    "files": ["tb/kpf_tb.sv"],
+    "files": [
+      "tb/kpf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/kpf_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/kpf_func.sdc"]},
-  "goal": {"figure": "bench_hit_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/kpf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

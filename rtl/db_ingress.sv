@@ -1,0 +1,61 @@
+// Doorbell ingress and slot table
+
+module db_ingress
+  import kpf_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  pcie_clk,
+  input  logic                  core_side_rst_n,
+  input  logic                  pcie_side_rst_n,
+
+  // Doorbell port
+  input  logic                  db_valid,
+  input  logic [63:0]           db_data,
+  output logic                  db_ready,
+
+  // Slot table
+  output logic [QUEUES-1:0]     slot_valid,
+  output logic [QUEUES*16-1:0]  slot_producer
+);
+
+  logic        record_valid;
+  logic [20:0] record;
+  logic [4:0]  record_slot;
+  logic [15:0] record_producer;
+
+  // Keep the slot and the producer index of each record
+  db_fifo #(
+    .WIDTH(21)
+  ) u_fifo (
+    .write_clk(pcie_clk),
+    .write_rst_n(pcie_side_rst_n),
+    .write_valid(db_valid),
+    .write_data({db_data[31:16], db_data[4:0]}),
+    .write_ready(db_ready),
+    .read_clk(core_clk),
+    .read_rst_n(core_side_rst_n),
+    .read_valid(record_valid),
+    .read_data(record),
+    .read_enable(1'b1)
+  );
+
+  assign record_slot = record[4:0];
+  assign record_producer = record[20:5];
+
+  // Mark the slot valid on its first record
+  always_ff @(posedge core_clk) begin
+    if (!core_side_rst_n) begin
+      slot_valid <= '0;
+    end else if (record_valid) begin
+      slot_valid[record_slot] <= 1'b1;
+    end
+  end
+
+  // Replace the producer index
+  always_ff @(posedge core_clk) begin
+    if (record_valid) begin
+      slot_producer[record_slot*16 +: 16] <= record_producer;
+    end
+  end
+
+endmodule

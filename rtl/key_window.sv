@@ -1,0 +1,500 @@
+// Key window
+
+module key_window
+  import kpf_pkg::*;
+#(
+  parameter int KW_ENTRIES = 32
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // scanner at P1
+  input  logic                                p1_valid,
+  input  logic [4:0]                          p1_queue,
+  input  logic                                p1_inv,
+  input  logic [KEY_BITS-1:0]                 p1_inv_key,
+  input  logic [KEY_BITS-1:0]                 p1_key0,
+  input  logic [KEY_BITS-1:0]                 p1_key1,
+  input  logic [KEY_BITS-1:0]                 p1_key2,
+  input  logic [SGES-1:0]                     p1_key_valid,
+  input  logic                                p1_flush,
+  output logic                                win_ready,
+  input  logic                                p1_fire,
+  output logic [ENTRY_ID_BITS-1:0]            bind_id0,
+  output logic [ENTRY_ID_BITS-1:0]            bind_id1,
+  output logic [ENTRY_ID_BITS-1:0]            bind_id2,
+  output logic [SGES-1:0]                     bind_valid,
+  output logic [FENCE_ID_BITS-1:0]            inv_row,
+  output logic                                window_idle,
+
+  // release
+  output logic [KW_ENTRIES-1:0]               entry_ready,
+  input  logic [ENTRY_ID_BITS-1:0]            rd_id0,
+  input  logic [ENTRY_ID_BITS-1:0]            rd_id1,
+  input  logic [ENTRY_ID_BITS-1:0]            rd_id2,
+  output logic [127:0]                        rd_ctx0,
+  output logic [127:0]                        rd_ctx1,
+  output logic [127:0]                        rd_ctx2,
+  input  logic                                unbind_valid,
+  input  logic [ENTRY_ID_BITS-1:0]            unbind_id0,
+  input  logic [ENTRY_ID_BITS-1:0]            unbind_id1,
+  input  logic [ENTRY_ID_BITS-1:0]            unbind_id2,
+  input  logic [SGES-1:0]                     unbind_mask,
+  input  logic                                drop_valid,
+  input  logic [FENCE_ID_BITS-1:0]            drop_row,
+
+  // caches and fetch
+  output logic [KW_ENTRIES-1:0]               lk_request,
+  output logic [KW_ENTRIES*KEY_BITS-1:0]      entry_key,
+  input  logic [KW_ENTRIES-1:0]               lk_grant,
+  input  logic [CTX_BANKS-1:0]                res_valid,
+  input  logic [CTX_BANKS*ENTRY_ID_BITS-1:0]  res_id,
+  input  logic [CTX_BANKS-1:0]                res_hit,
+  input  logic [CTX_BANKS*128-1:0]            res_ctx,
+  output logic [KW_ENTRIES-1:0]               fetch_request,
+  input  logic [KW_ENTRIES-1:0]               fetch_grant,
+  input  logic                                fill_valid,
+  input  logic [ENTRY_ID_BITS-1:0]            fill_id,
+  input  logic [127:0]                        fill_ctx,
+  output logic                                inv_valid,
+  output logic [KEY_BITS-1:0]                 inv_key,
+  output logic                                flush_start,
+  input  logic                                sweep_busy
+);
+
+  localparam int CONTEXT_BITS = 128;
+
+  // Bindings in flight are bounded by the hold slots, three SGEs each
+  localparam int REFCOUNT_BITS = 9;
+
+  // entry fields
+  logic [KW_ENTRIES-1:0][KEY_BITS-1:0]       key;
+  logic [KW_ENTRIES-1:0][CONTEXT_BITS-1:0]   entry_context;
+  logic [KW_ENTRIES-1:0][REFCOUNT_BITS-1:0]  refcount;
+  logic [KW_ENTRIES-1:0][FENCE_ID_BITS-1:0]  wait_row;
+
+  // entry states
+  logic [KW_ENTRIES-1:0] free;
+  logic [KW_ENTRIES-1:0] allocated;
+  logic [KW_ENTRIES-1:0] fenced;
+  logic [KW_ENTRIES-1:0] lookup;
+  logic [KW_ENTRIES-1:0] lookup_wait;
+  logic [KW_ENTRIES-1:0] fetch_pending;
+  logic [KW_ENTRIES-1:0] fetch_wait;
+  logic [KW_ENTRIES-1:0] ready;
+  logic [KW_ENTRIES-1:0] open;
+  logic [KW_ENTRIES-1:0] load_context;
+
+  // qualify the P1 item
+  logic take;
+  logic flush;
+  logic [SGES-1:0] key_valid;
+  logic [SGES-1:0][KEY_BITS-1:0] sge_key;
+
+  assign take = p1_fire & p1_valid;
+  assign flush = p1_fire & p1_flush;
+  assign flush_start = flush;
+
+  assign key_valid = p1_key_valid & {SGES{p1_valid}};
+  assign sge_key = {p1_key2, p1_key1, p1_key0};
+
+  // match and take fence rows
+  logic [SGES-1:0][FENCE_ROWS-1:0] row_match;
+  logic [SGES-1:0] row_any;
+  logic row_available;
+  logic [KEY_BITS-1:0] drop_key;
+  logic fence_idle;
+
+  fence_table u_fence_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .match_key     (sge_key),
+    .match_queue   (p1_queue),
+    .match_row     (row_match),
+    .match_any     (row_any),
+    .present       (p1_valid & p1_inv),
+    .take          (take & p1_inv),
+    .take_key      (p1_inv_key),
+    .take_queue    (p1_queue),
+    .free_row      (inv_row),
+    .row_available (row_available),
+    .drop_valid    (drop_valid),
+    .drop_row      (drop_row),
+    .drop_key      (drop_key),
+    .idle_after_drop (fence_idle)
+  );
+
+  // Decode the waited row from flops. Entries waiting on a row hold its
+  // key, so a fenced match needs no key compare.
+  logic [KW_ENTRIES-1:0] open_unfenced;
+  logic [KW_ENTRIES-1:0][FENCE_ROWS-1:0] open_waiter;
+  logic [FENCE_ROWS-1:0] row_has_waiter;
+
+  for (genvar i = 0; i < KW_ENTRIES; i++) begin : g_waiter
+    assign open_unfenced[i] = open[i] & ~fenced[i];
+
+    for (genvar f = 0; f < FENCE_ROWS; f++) begin : g_row
+      assign open_waiter[i][f] = open[i] & fenced[i] & (wait_row[i] == FENCE_ID_BITS'(f));
+    end
+  end
+
+  always_comb begin
+    row_has_waiter = '0;
+    for (int i = 0; i < KW_ENTRIES; i++) begin
+      row_has_waiter = row_has_waiter | open_waiter[i];
+    end
+  end
+
+  // match SGE keys against open entries
+  logic [SGES-1:0][KW_ENTRIES-1:0] entry_hit;
+  logic [SGES-1:0] any_hit;
+
+  for (genvar s = 0; s < SGES; s++) begin : g_match
+    logic [KW_ENTRIES-1:0] unfenced_hit;
+    logic [KW_ENTRIES-1:0] fenced_hit;
+
+    for (genvar i = 0; i < KW_ENTRIES; i++) begin : g_entry
+      assign unfenced_hit[i] = open_unfenced[i] & (key[i] == sge_key[s]);
+      assign fenced_hit[i] = |(open_waiter[i] & row_match[s]);
+    end
+
+    assign entry_hit[s] = {KW_ENTRIES{key_valid[s]}} & (row_any[s] ? fenced_hit : unfenced_hit);
+    assign any_hit[s] = row_any[s] ? |(row_match[s] & row_has_waiter) : |unfenced_hit;
+  end
+
+  // merge repeats within the descriptor
+  logic repeat_01;
+  logic repeat_02;
+  logic repeat_12;
+
+  assign repeat_01 = key_valid[0] & key_valid[1] & (sge_key[1] == sge_key[0]);
+  assign repeat_02 = key_valid[0] & key_valid[2] & (sge_key[2] == sge_key[0]);
+  assign repeat_12 = key_valid[1] & key_valid[2] & (sge_key[2] == sge_key[1]);
+
+  logic [SGES-1:0] new_key;
+
+  assign new_key[0] = key_valid[0] & ~any_hit[0];
+  assign new_key[1] = key_valid[1] & ~any_hit[1] & ~repeat_01;
+  assign new_key[2] = key_valid[2] & ~any_hit[2] & ~repeat_02 & ~repeat_12;
+
+  // find free entries
+  logic [KW_ENTRIES-1:0] free_lowest;
+  logic [KW_ENTRIES-1:0] free_second;
+  logic [KW_ENTRIES-1:0] free_highest;
+  logic [2:0] free_at_least;
+
+  free_search #(
+    .WIDTH (KW_ENTRIES)
+  ) u_free_search (
+    .free     (free),
+    .lowest   (free_lowest),
+    .second   (free_second),
+    .highest  (free_highest),
+    .at_least (free_at_least)
+  );
+
+  // give new keys the free entries in order
+  logic [SGES-1:0][KW_ENTRIES-1:0] slot;
+  logic [SGES-1:0][KW_ENTRIES-1:0] new_entry;
+
+  assign slot[0] = free_lowest;
+  assign slot[1] = new_key[0] ? free_highest : free_lowest;
+  assign slot[2] = (new_key[0] & new_key[1]) ? free_second
+                 : (new_key[0] | new_key[1]) ? free_highest
+                 : free_lowest;
+
+  for (genvar s = 0; s < SGES; s++) begin : g_new
+    assign new_entry[s] = {KW_ENTRIES{new_key[s]}} & slot[s];
+  end
+
+  // gate the P1 item
+  logic [2:0] need;
+  logic fits;
+
+  assign need = {&new_key,
+                 (new_key[0] & new_key[1]) | (new_key[0] & new_key[2]) | (new_key[1] & new_key[2]),
+                 |new_key};
+  assign fits = ~|(need & ~free_at_least);
+
+  assign win_ready = ~sweep_busy & ~drop_valid & fits & (~p1_inv | row_available);
+
+  // bind each SGE
+  logic [SGES-1:0][KW_ENTRIES-1:0] bind_onehot;
+  logic [SGES-1:0][ENTRY_ID_BITS-1:0] bind_id;
+
+  assign bind_onehot[0] = entry_hit[0] | new_entry[0];
+  assign bind_onehot[1] = entry_hit[1] | new_entry[1]
+                        | ({KW_ENTRIES{repeat_01}} & new_entry[0]);
+  assign bind_onehot[2] = entry_hit[2] | new_entry[2]
+                        | ({KW_ENTRIES{repeat_02}} & new_entry[0])
+                        | ({KW_ENTRIES{repeat_12}} & new_entry[1]);
+
+  always_comb begin
+    bind_id = '0;
+    for (int s = 0; s < SGES; s++) begin
+      for (int i = 0; i < KW_ENTRIES; i++) begin
+        bind_id[s] = bind_id[s] | ({ENTRY_ID_BITS{bind_onehot[s][i]}} & ENTRY_ID_BITS'(i));
+      end
+    end
+  end
+
+  assign bind_id0 = bind_id[0];
+  assign bind_id1 = bind_id[1];
+  assign bind_id2 = bind_id[2];
+  assign bind_valid = key_valid;
+
+  // encode the row each SGE waits on
+  logic [SGES-1:0][FENCE_ID_BITS-1:0] row_id;
+
+  always_comb begin
+    row_id = '0;
+    for (int s = 0; s < SGES; s++) begin
+      for (int f = 0; f < FENCE_ROWS; f++) begin
+        row_id[s] = row_id[s] | ({FENCE_ID_BITS{row_match[s][f]}} & FENCE_ID_BITS'(f));
+      end
+    end
+  end
+
+  // split the bank and unbind buses
+  logic [CTX_BANKS-1:0][ENTRY_ID_BITS-1:0] result_id;
+  logic [CTX_BANKS-1:0][CONTEXT_BITS-1:0] result_context;
+  logic [SGES-1:0][ENTRY_ID_BITS-1:0] unbind_id;
+
+  assign result_id = res_id;
+  assign result_context = res_ctx;
+  assign unbind_id = {unbind_id2, unbind_id1, unbind_id0};
+
+  // build each entry
+  logic [KW_ENTRIES-1:0] entry_unbound;
+  logic [KW_ENTRIES-1:0] entry_retiring;
+
+  for (genvar i = 0; i < KW_ENTRIES; i++) begin : g_entry
+    localparam logic [ENTRY_ID_BITS-1:0] ID = ENTRY_ID_BITS'(i);
+
+    // collect events
+    logic [SGES-1:0] new_here;
+    logic [SGES-1:0] bind_here;
+    logic [SGES-1:0] unbind_here;
+    logic [CTX_BANKS-1:0] result_here;
+    logic fill_here;
+    logic allocate;
+    logic allocate_fenced;
+    logic wake;
+    logic close;
+
+    for (genvar s = 0; s < SGES; s++) begin : g_sge
+      assign new_here[s] = new_entry[s][i];
+      assign bind_here[s] = bind_onehot[s][i];
+      assign unbind_here[s] = unbind_valid & unbind_mask[s] & (unbind_id[s] == ID);
+    end
+
+    for (genvar b = 0; b < CTX_BANKS; b++) begin : g_bank
+      assign result_here[b] = res_valid[b] & (result_id[b] == ID);
+    end
+
+    assign fill_here = fill_valid & (fill_id == ID);
+
+    assign allocate = take & |new_here;
+    assign allocate_fenced = |(new_here & row_any);
+
+    assign wake = drop_valid & (wait_row[i] == drop_row);
+    assign close = flush | (drop_valid & open_unfenced[i] & (key[i] == drop_key));
+
+    // count bindings
+    logic [1:0] increment;
+    logic [1:0] decrement;
+    logic [REFCOUNT_BITS-1:0] remaining;
+    logic [REFCOUNT_BITS-1:0] rebound;
+
+    assign increment = {(bind_here[0] & bind_here[1]) | (bind_here[0] & bind_here[2]) | (bind_here[1] & bind_here[2]),
+                        ^bind_here};
+    assign decrement = {(unbind_here[0] & unbind_here[1]) | (unbind_here[0] & unbind_here[2]) | (unbind_here[1] & unbind_here[2]),
+                        ^unbind_here};
+    assign remaining = refcount[i] - REFCOUNT_BITS'(decrement);
+    assign rebound = remaining + REFCOUNT_BITS'(increment);
+
+    assign entry_retiring[i] = ready[i] & (remaining == '0);
+    assign entry_unbound[i] = (remaining == '0) & ~(take & |bind_here);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        refcount[i] <= '0;
+      end else begin
+        refcount[i] <= take ? rebound : remaining;
+      end
+    end
+
+    // Write key and row into a free entry chosen for a new key without
+    // waiting for p1_fire. The entry stays FREE unless the item is taken.
+    always_ff @(posedge clk) begin
+      if (free[i] & |new_here) begin
+        key[i] <= ({KEY_BITS{new_here[0]}} & sge_key[0])
+                | ({KEY_BITS{new_here[1]}} & sge_key[1])
+                | ({KEY_BITS{new_here[2]}} & sge_key[2]);
+        wait_row[i] <= ({FENCE_ID_BITS{new_here[0]}} & row_id[0])
+                     | ({FENCE_ID_BITS{new_here[1]}} & row_id[1])
+                     | ({FENCE_ID_BITS{new_here[2]}} & row_id[2]);
+      end
+    end
+
+    // write the context on a hit or a fill
+    logic [CONTEXT_BITS-1:0] context_in;
+
+    always_comb begin
+      context_in = {CONTEXT_BITS{fill_here}} & fill_ctx;
+      for (int b = 0; b < CTX_BANKS; b++) begin
+        context_in = context_in | ({CONTEXT_BITS{result_here[b]}} & result_context[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_context[i]) begin
+        entry_context[i] <= context_in;
+      end
+    end
+
+    // run the life cycle
+    order_ctl u_order_ctl (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .allocate        (allocate),
+      .allocate_fenced (allocate_fenced),
+      .wake            (wake),
+      .grant           (lk_grant[i]),
+      .result          (|result_here),
+      .result_hit      (|(result_here & res_hit)),
+      .fetch_grant     (fetch_grant[i]),
+      .fill            (fill_here),
+      .close           (close),
+      .unbound         (entry_unbound[i]),
+      .free            (free[i]),
+      .allocated       (allocated[i]),
+      .fenced          (fenced[i]),
+      .lookup          (lookup[i]),
+      .lookup_wait     (lookup_wait[i]),
+      .fetch_request   (fetch_pending[i]),
+      .fetch_wait      (fetch_wait[i]),
+      .ready           (ready[i]),
+      .open            (open[i]),
+      .load_context    (load_context[i])
+    );
+
+    assign entry_key[i*KEY_BITS +: KEY_BITS] = key[i];
+
+    // check events against the entry state
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        unbind_bound: assert (refcount[i] >= REFCOUNT_BITS'(decrement))
+          else $error("entry %0d unbound below zero", i);
+        result_expected: assert (!(|result_here) || lookup_wait[i])
+          else $error("lookup result for entry %0d, which is not waiting for one", i);
+        fill_expected: assert (!fill_here || fetch_wait[i])
+          else $error("fill for entry %0d, which is not waiting for one", i);
+        grant_expected: assert (!lk_grant[i] || lookup[i])
+          else $error("lookup grant for entry %0d, which does not request one", i);
+        fetch_expected: assert (!fetch_grant[i] || fetch_pending[i])
+          else $error("fetch grant for entry %0d, which does not request one", i);
+      end
+    end
+  end
+
+  assign lk_request = lookup;
+  assign fetch_request = fetch_pending;
+  assign entry_ready = ready;
+
+  // read contexts for release
+  logic [SGES-1:0][ENTRY_ID_BITS-1:0] read_id;
+  logic [SGES-1:0][CONTEXT_BITS-1:0] read_context;
+
+  assign read_id = {rd_id2, rd_id1, rd_id0};
+
+  always_comb begin
+    read_context = '0;
+    for (int s = 0; s < SGES; s++) begin
+      for (int i = 0; i < KW_ENTRIES; i++) begin
+        read_context[s] = read_context[s]
+                        | ({CONTEXT_BITS{read_id[s] == ENTRY_ID_BITS'(i)}} & entry_context[i]);
+      end
+    end
+  end
+
+  assign rd_ctx0 = read_context[0];
+  assign rd_ctx1 = read_context[1];
+  assign rd_ctx2 = read_context[2];
+
+  // send the invalidate to the banks after a drop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_valid <= 1'b0;
+    end else begin
+      inv_valid <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_valid) begin
+      inv_key <= drop_key;
+    end
+  end
+
+  // Report an empty window. An accepted item with keys or a LOCAL_INV
+  // always leaves an entry or a row in use, so p1_fire enters last.
+  logic idle_unless_taken;
+
+  assign idle_unless_taken = ~|(allocated & ~entry_retiring) & fence_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_idle <= 1'b1;
+    end else begin
+      window_idle <= idle_unless_taken & ~(take & (|key_valid | p1_inv));
+    end
+  end
+
+  // check the P1 handshake and the match
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      fire_ready: assert (!p1_fire || win_ready)
+        else $error("p1_fire without win_ready");
+    end
+  end
+
+  // check one open entry per key outside the fences and per row within them
+  for (genvar a = 0; a < KW_ENTRIES; a++) begin : g_unique
+    for (genvar b = a + 1; b < KW_ENTRIES; b++) begin : g_pair
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          open_key_unique: assert (!(open_unfenced[a] && open_unfenced[b] && key[a] == key[b]))
+            else $error("entries %0d and %0d both open for one key", a, b);
+          open_row_unique: assert ((open_waiter[a] & open_waiter[b]) == '0)
+            else $error("entries %0d and %0d both open on one fence row", a, b);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && drop_valid && fenced[a] && wait_row[a] == drop_row) begin
+        waiter_key: assert (key[a] == drop_key)
+          else $error("entry %0d waits on a row of another key", a);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SGES; s++) begin : g_check
+    logic [KW_ENTRIES-1:0] hit;
+    logic [KW_ENTRIES-1:0] bound;
+
+    assign hit = entry_hit[s];
+    assign bound = bind_onehot[s];
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        match_single: assert ((hit & (hit - 1'b1)) == '0)
+          else $error("SGE %0d matches more than one entry", s);
+        bind_single: assert (!take || !key_valid[s] || (bound != '0 && (bound & (bound - 1'b1)) == '0))
+          else $error("SGE %0d binds to no entry or to several", s);
+      end
+    end
+  end
+
+endmodule

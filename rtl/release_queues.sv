@@ -1,0 +1,313 @@
+// Release queues, readiness and pick
+
+module release_queues
+  import kpf_pkg::*;
+#(
+  parameter int KW_ENTRIES = 32,
+  parameter int RECORD_BITS = 38
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_enable,
+
+  // Insert at P1
+  input  logic                     insert_valid,
+  input  logic [4:0]               insert_queue,
+  input  logic [HOLD_ID_BITS-1:0]  insert_slot,
+  input  logic [RECORD_BITS-1:0]   insert_record,
+
+  // Readiness
+  input  logic [KW_ENTRIES-1:0]    entry_ready,
+  input  logic [QUEUES-1:0]        slot_enable,
+  input  logic [QUEUES-1:0]        slot_valid,
+  input  logic [QUEUES*16-1:0]     slot_producer,
+  input  logic [QUEUES*16-1:0]     slot_pd,
+
+  // Pick at P7
+  input  logic                     pick_allowed,
+  output logic                     pick_fire,
+  output logic                     pick_valid,
+  output logic [HOLD_ID_BITS-1:0]  pick_slot,
+  output logic [RECORD_BITS-1:0]   pick_record,
+  output logic [15:0]              pick_pd,
+  output logic                     pick_enabled,
+
+  // Occupancy
+  output logic [QUEUES-1:0]        slot_busy,
+  output logic                     queues_empty
+);
+
+  localparam int FRONT_BITS = HOLD_ID_BITS + RECORD_BITS;
+
+  logic [RECORD_BITS-1:0]   row_record [HOLD_SLOTS];
+  logic [HOLD_ID_BITS-1:0]  row_next [HOLD_SLOTS];
+
+  logic [QUEUES-1:0]        front0_valid;
+  logic [QUEUES-1:0]        front1_valid;
+  logic [QUEUES-1:0]        rest_valid;
+  logic [QUEUES-1:0]        head_ready;
+  logic [FRONT_BITS-1:0]    front0 [QUEUES];
+  logic [FRONT_BITS-1:0]    front1 [QUEUES];
+  logic [HOLD_ID_BITS-1:0]  rest_head [QUEUES];
+  logic [HOLD_ID_BITS-1:0]  rest_tail [QUEUES];
+
+  logic [63:0]              ready_entries;
+  logic [QUEUES-1:0]        front0_ready;
+  logic [QUEUES-1:0]        front1_ready;
+  logic [QUEUES-1:0]        request;
+  logic [QUEUES-1:0]        masked_request;
+  logic [QUEUES-1:0]        grant_masked;
+  logic [QUEUES-1:0]        grant_any;
+  logic [QUEUES-1:0]        grant;
+  logic [QUEUES-1:0]        round_mask;
+  logic [QUEUES-1:0]        granted_and_below;
+
+  logic [FRONT_BITS-1:0]    inserted;
+  logic [HOLD_ID_BITS-1:0]  refill_slot;
+  logic [FRONT_BITS-1:0]    refill;
+  logic [HOLD_SLOTS-1:0]    refill_select;
+  logic [RECORD_BITS-1:0]   refill_record;
+  logic [HOLD_ID_BITS-1:0]  refill_next;
+  logic [QUEUES-1:0]        link_here;
+  logic                     link_valid;
+  logic [HOLD_ID_BITS-1:0]  link_row;
+
+  logic [FRONT_BITS-1:0]    selected;
+  logic [15:0]              selected_pd;
+  logic                     pick_clk;
+
+  // Release at once for a disabled slot, else on keys and doorbell
+  function automatic logic descriptor_ready(
+    input logic [20:0]            binding,
+    input logic [15:0]            wqe,
+    input logic [63:0]            entries,
+    input logic                   enabled,
+    input logic                   doorbell_valid,
+    input logic [15:0]            producer
+  );
+    logic        keys_ready;
+    logic [15:0] distance;
+    keys_ready = (~binding[18] | entries[binding[5:0]]) & (~binding[19] | entries[binding[11:6]]) & (~binding[20] | entries[binding[17:12]]);
+    distance = producer - wqe;
+    return ~enabled | (keys_ready & doorbell_valid & (distance != 16'd0) & ~distance[15]);
+  endfunction
+
+  // Keep the lowest set bit, with a log-depth prefix OR to keep the pick short
+  function automatic logic [QUEUES-1:0] lowest_one(input logic [QUEUES-1:0] bits);
+    logic [QUEUES-1:0] below;
+    below = bits << 1;
+    for (int shift = 1; shift < QUEUES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return bits & ~below;
+  endfunction
+
+  assign ready_entries = 64'(entry_ready);
+
+  // Readiness of the first two descriptors
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      front0_ready[queue] = front0_valid[queue] & descriptor_ready(front0[queue][20:0], front0[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], slot_producer[queue*16 +: 16]);
+      front1_ready[queue] = front1_valid[queue] & descriptor_ready(front1[queue][20:0], front1[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], slot_producer[queue*16 +: 16]);
+    end
+  end
+
+  // Round-robin pick over ready heads
+  assign request = head_ready & {QUEUES{pick_allowed}};
+  assign masked_request = request & round_mask;
+  assign grant_masked = lowest_one(masked_request);
+  assign grant_any = lowest_one(request);
+  assign grant = (|masked_request) ? grant_masked : grant_any;
+  assign pick_fire = |request;
+  assign granted_and_below = grant | (grant - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_mask <= '0;
+    end else if (pick_fire) begin
+      round_mask <= ~granted_and_below;
+    end
+  end
+
+  // Load the next head of the picked queue from its list
+  always_comb begin
+    refill_slot = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      refill_slot = refill_slot | (rest_head[queue] & {HOLD_ID_BITS{grant[queue]}});
+    end
+  end
+
+  // Read the slot rows through a one-hot select, which maps smaller than a binary mux tree
+  always_comb begin
+    refill_select = '0;
+    refill_select[refill_slot] = 1'b1;
+    refill_record = '0;
+    refill_next = '0;
+    for (int row = 0; row < HOLD_SLOTS; row++) begin
+      refill_record = refill_record | (row_record[row] & {RECORD_BITS{refill_select[row]}});
+      refill_next = refill_next | (row_next[row] & {HOLD_ID_BITS{refill_select[row]}});
+    end
+  end
+
+  assign refill = {refill_slot, refill_record};
+  assign inserted = {insert_slot, insert_record};
+
+  // Queue state
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+    logic pick_here;
+    logic insert_here;
+    logic rest_single;
+    logic remove;
+    logic append;
+    logic front0_load;
+    logic front1_load;
+    logic front0_clk;
+    logic front1_clk;
+    logic [FRONT_BITS-1:0] front0_data;
+    logic [FRONT_BITS-1:0] front1_data;
+
+    assign pick_here = grant[queue];
+    assign insert_here = insert_valid & (insert_queue == 5'(queue));
+    assign rest_single = rest_head[queue] == rest_tail[queue];
+    assign remove = pick_here & rest_valid[queue];
+    assign append = insert_here & (pick_here ? rest_valid[queue] : (front0_valid[queue] & front1_valid[queue]));
+    assign link_here[queue] = append & rest_valid[queue] & ~(remove & rest_single);
+    assign front0_load = pick_here | (insert_here & ~front0_valid[queue]);
+    assign front1_load = (pick_here & (rest_valid[queue] | insert_here)) | (insert_here & front0_valid[queue] & ~front1_valid[queue]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        front0_valid[queue] <= 1'b0;
+        front1_valid[queue] <= 1'b0;
+        rest_valid[queue] <= 1'b0;
+        head_ready[queue] <= 1'b0;
+      end else begin
+        if (pick_here) begin
+          front0_valid[queue] <= front1_valid[queue] | insert_here;
+          front1_valid[queue] <= rest_valid[queue] | (front1_valid[queue] & insert_here);
+          head_ready[queue] <= front1_ready[queue];
+        end else begin
+          front0_valid[queue] <= front0_valid[queue] | insert_here;
+          front1_valid[queue] <= front1_valid[queue] | (front0_valid[queue] & insert_here);
+          head_ready[queue] <= front0_ready[queue];
+        end
+        if (remove) begin
+          rest_valid[queue] <= ~rest_single | append;
+        end else begin
+          rest_valid[queue] <= rest_valid[queue] | append;
+        end
+      end
+    end
+
+    kpf_clock_gate u_front0_gate (
+      .clk(clk),
+      .enable(front0_load),
+      .test_enable(test_enable),
+      .gated_clk(front0_clk)
+    );
+
+    always_ff @(posedge front0_clk) begin
+      front0_data <= (pick_here & front1_valid[queue]) ? front1[queue] : inserted;
+    end
+
+    assign front0[queue] = front0_data;
+
+    kpf_clock_gate u_front1_gate (
+      .clk(clk),
+      .enable(front1_load),
+      .test_enable(test_enable),
+      .gated_clk(front1_clk)
+    );
+
+    always_ff @(posedge front1_clk) begin
+      front1_data <= remove ? refill : inserted;
+    end
+
+    assign front1[queue] = front1_data;
+
+    always_ff @(posedge clk) begin
+      if (remove & ~rest_single) begin
+        rest_head[queue] <= refill_next;
+      end else if (append & (remove | ~rest_valid[queue])) begin
+        rest_head[queue] <= insert_slot;
+      end
+      if (append) begin
+        rest_tail[queue] <= insert_slot;
+      end
+    end
+  end
+
+  // Link a new descriptor behind the tail of its list
+  always_comb begin
+    link_row = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      link_row = link_row | (rest_tail[queue] & {HOLD_ID_BITS{link_here[queue]}});
+    end
+  end
+
+  assign link_valid = |link_here;
+
+  // Slot rows
+  for (genvar row = 0; row < HOLD_SLOTS; row++) begin : g_row
+    logic row_write;
+    logic row_clk;
+    logic [RECORD_BITS-1:0] record_data;
+
+    assign row_write = insert_valid & (insert_slot == 7'(row));
+
+    kpf_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(row_write),
+      .test_enable(test_enable),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      record_data <= insert_record;
+    end
+
+    assign row_record[row] = record_data;
+
+    always_ff @(posedge clk) begin
+      if (link_valid & (link_row == 7'(row))) begin
+        row_next[row] <= insert_slot;
+      end
+    end
+  end
+
+  // Register the pick with the slot's PD and enable
+  always_comb begin
+    selected = '0;
+    selected_pd = '0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      selected = selected | (front0[queue] & {FRONT_BITS{grant[queue]}});
+      selected_pd = selected_pd | (slot_pd[queue*16 +: 16] & {16{grant[queue]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_fire;
+    end
+  end
+
+  kpf_clock_gate u_pick_gate (
+    .clk(clk),
+    .enable(pick_fire),
+    .test_enable(test_enable),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_slot <= selected[FRONT_BITS-1 -: HOLD_ID_BITS];
+    pick_record <= selected[RECORD_BITS-1:0];
+    pick_pd <= selected_pd;
+    pick_enabled <= |(slot_enable & grant);
+  end
+
+  assign slot_busy = front0_valid;
+  assign queues_empty = ~|front0_valid;
+
+endmodule

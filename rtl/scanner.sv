@@ -1,0 +1,174 @@
+// Input skid buffer, decode and registers
+
+module scanner
+  import kpf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // Input port
+  input  logic                  din_valid,
+  input  logic [511:0]          din_data,
+  output logic                  din_ready,
+
+  // P1 to the window
+  output logic                  p1_valid,
+  output logic [4:0]            p1_queue,
+  output logic                  p1_inv,
+  output logic [KEY_BITS-1:0]   p1_inv_key,
+  output logic [KEY_BITS-1:0]   p1_key0,
+  output logic [KEY_BITS-1:0]   p1_key1,
+  output logic [KEY_BITS-1:0]   p1_key2,
+  output logic [SGES-1:0]       p1_key_valid,
+  output logic                  p1_flush,
+  output logic                  p1_fire,
+  input  logic                  win_ready,
+
+  // P1 to the hold buffer and release
+  output logic [15:0]           p1_wqe,
+  output logic [511:0]          p1_data,
+  input  logic                  hold_ready,
+
+  // Block state
+  input  logic                  sweep_busy,
+  input  logic                  fetch_idle,
+  input  logic                  window_idle,
+  input  logic                  release_idle,
+  input  logic [QUEUES-1:0]     slot_busy,
+
+  // Registers
+  output logic [63:0]           key_table_base,
+  output logic [63:0]           page_table_base,
+  output logic                  translate,
+  output logic [QUEUES-1:0]     slot_enable,
+  output logic [QUEUES*16-1:0]  slot_pd
+);
+
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic         tail_valid;
+  logic [511:0] tail_data;
+  logic         push;
+  logic         pop;
+  logic         head_load;
+  logic         tail_load;
+  logic         head_valid_next;
+  logic         tail_valid_next;
+
+  logic [7:0]   opcode;
+  logic         is_flush;
+  logic         is_write;
+  logic [1:0]   sge_count;
+
+  logic [7:0]   write_address;
+  logic [63:0]  write_value;
+  logic         slot_write;
+  logic [4:0]   write_slot;
+  logic         global_write;
+  logic         block_idle;
+  logic         write_waits;
+  logic         write_done;
+
+  // Skid buffer
+  assign push = din_valid & din_ready;
+  assign head_load = (pop & tail_valid) | (push & (pop | ~head_valid));
+  assign tail_load = push & head_valid & (tail_valid | ~pop);
+  assign head_valid_next = (head_valid & ~pop) | tail_valid | push;
+  assign tail_valid_next = tail_load | (tail_valid & ~pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+    end
+  end
+
+  // Load the entries without clock gates because they take din_data straight from the port
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= tail_valid ? tail_data : din_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail_data <= din_data;
+    end
+  end
+
+  // Ready for the next cycle, low while the caches are swept
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      din_ready <= 1'b0;
+    end else begin
+      din_ready <= ~tail_valid_next & ~sweep_busy & ~(p1_fire & p1_flush);
+    end
+  end
+
+  // Decode the head
+  assign opcode = head_data[7:0];
+  assign is_flush = opcode == OP_FLUSH;
+  assign is_write = opcode == OP_REG_WRITE;
+  assign sge_count = head_data[33:32];
+
+  assign p1_valid = head_valid & ~is_flush & ~is_write;
+  assign p1_flush = head_valid & is_flush;
+  assign p1_queue = head_data[12:8];
+  assign p1_inv = opcode == OP_LOCAL_INV;
+  assign p1_inv_key = head_data[95:72];
+  assign p1_key0 = head_data[128+40 +: KEY_BITS];
+  assign p1_key1 = head_data[256+40 +: KEY_BITS];
+  assign p1_key2 = head_data[384+40 +: KEY_BITS];
+  assign p1_wqe = head_data[31:16];
+  assign p1_data = head_data;
+
+  // Bind only SGEs below the count of an enabled slot
+  always_comb begin
+    for (int sge = 0; sge < SGES; sge++) begin
+      p1_key_valid[sge] = p1_valid & ~p1_inv & slot_enable[p1_queue] & (2'(sge) < sge_count);
+    end
+  end
+
+  // Hold a register write until its rule is met
+  assign write_address = head_data[23:16];
+  assign write_value = head_data[127:64];
+  assign slot_write = write_address[7:5] == REG_SLOT_CONFIG[7:5];
+  assign write_slot = write_address[4:0];
+  assign global_write = (write_address == REG_KEY_TABLE_BASE) | (write_address == REG_PAGE_TABLE_BASE) | (write_address == REG_MODE);
+  assign block_idle = release_idle & window_idle & fetch_idle & ~sweep_busy;
+  assign write_waits = (slot_write & write_value[16] & slot_busy[write_slot]) | (global_write & ~block_idle);
+  assign write_done = head_valid & is_write & ~write_waits;
+
+  // Fire a descriptor or a flush
+  assign p1_fire = head_valid & ~sweep_busy & win_ready & (is_flush | (~is_write & hold_ready));
+  assign pop = p1_fire | write_done;
+
+  // Write the registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_table_base <= '0;
+      page_table_base <= '0;
+      translate <= 1'b0;
+      slot_enable <= '0;
+      slot_pd <= '0;
+    end else if (write_done) begin
+      if (write_address == REG_KEY_TABLE_BASE) begin
+        key_table_base <= write_value;
+      end
+      if (write_address == REG_PAGE_TABLE_BASE) begin
+        page_table_base <= write_value;
+      end
+      if (write_address == REG_MODE) begin
+        translate <= write_value[0];
+      end
+      if (slot_write) begin
+        slot_enable[write_slot] <= write_value[16];
+        slot_pd[write_slot*16 +: 16] <= write_value[15:0];
+      end
+    end
+  end
+
+endmodule
