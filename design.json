@@ -58,13 +58,26 @@
   "bench": {
     "top": "kpf_tb",
     "files": [
+      "tb/kpf_tb_pkg.sv",
       "tb/kpf_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hit_rate",
+      "+test=miss_order +seed=3",
+      "+test=backpressure +seed=5",
+      "+test=review_fence",
+      "+test=review_slots",
+      "+test=doorbell +seed=2",
+      "+test=config +seed=4",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=11",
+      "+test=resets +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1263 @@
+// Aflao-KPF top-level testbench
+
+`timescale 1ns/1ps
+
+module kpf_tb;
+  import kpf_tb_pkg::*;
+
+  // Block ports
+  logic core_clk = 1'b0;
+  logic pcie_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic pcie_rst_n = 1'b1;
+  logic din_valid = 1'b0;
+  logic [511:0] din_data = '0;
+  logic din_ready;
+  logic dout_valid;
+  logic [639:0] dout_data;
+  logic dout_ready = 1'b0;
+  logic fch_req_valid;
+  logic [95:0] fch_req_data;
+  logic fch_req_ready = 1'b0;
+  logic fch_rsp_valid = 1'b0;
+  logic [255:0] fch_rsp_data = '0;
+  logic fch_rsp_ready;
+  logic db_valid = 1'b0;
+  logic [63:0] db_data = '0;
+  logic db_ready;
+  logic [15:0] scan_out;
+
+  kpf_top dut (
+    .core_clk(core_clk),
+    .pcie_clk(pcie_clk),
+    .core_rst_n(core_rst_n),
+    .pcie_rst_n(pcie_rst_n),
+    .din_valid(din_valid),
+    .din_data(din_data),
+    .din_ready(din_ready),
+    .dout_valid(dout_valid),
+    .dout_data(dout_data),
+    .dout_ready(dout_ready),
+    .fch_req_valid(fch_req_valid),
+    .fch_req_data(fch_req_data),
+    .fch_req_ready(fch_req_ready),
+    .fch_rsp_valid(fch_rsp_valid),
+    .fch_rsp_data(fch_rsp_data),
+    .fch_rsp_ready(fch_rsp_ready),
+    .db_valid(db_valid),
+    .db_data(db_data),
+    .db_ready(db_ready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+
+  // Bench state, memory model and scoreboard
+  kpf_bench bench = new();
+  event db_transfer_event;
+  event core_reset_event;
+
+  // ------------------------------------------------------------------
+  // Core-clock edge: monitor, memory model and input driver
+
+  always @(posedge core_clk) begin
+    bit din_taken;
+    bit rsp_taken;
+    int index;
+    int choices[$];
+    read_t read;
+    logic [63:0] filler;
+
+    // Readies and outputs under reset
+    if (bench.checks_armed && !core_rst_n) begin
+      if (din_ready === 1'b1)
+        bench.fail("din_ready high at a core_clk edge during core reset");
+      if (fch_rsp_ready === 1'b1)
+        bench.fail("fch_rsp_ready high at a core_clk edge during core reset");
+      if (bench.core_low_edges >= 1 && dout_valid === 1'b1)
+        bench.fail("dout_valid high after the first core_clk edge of a core reset");
+      if (bench.core_low_edges >= 1 && fch_req_valid === 1'b1)
+        bench.fail("fch_req_valid high after the first core_clk edge of a core reset");
+    end
+    if (!core_rst_n) begin
+      bench.core_low_edges++;
+      bench.core_release_cycle = bench.cycle;
+    end else begin
+      bench.core_low_edges = 0;
+    end
+
+    din_taken = 1'b0;
+    rsp_taken = 1'b0;
+    if (core_rst_n && bench.checks_armed) begin
+      // Responses are always taken
+      if (bench.cycle > bench.core_release_cycle + 8 && fch_rsp_ready !== 1'b1)
+        bench.fail("fch_rsp_ready low outside reset");
+      if (fch_rsp_valid && fch_rsp_ready) begin
+        rsp_taken = 1'b1;
+        index = -1;
+        foreach (bench.reads[i])
+          if (bench.reads[i].tag == bench.rsp_tag)
+            index = i;
+        if (index >= 0)
+          bench.reads.delete(index);
+        bench.rsp_busy = 1'b0;
+      end
+
+      // Held outputs
+      if (bench.dout_hold && !(dout_valid === 1'b1 && dout_data === bench.dout_hold_data))
+        bench.fail("dout_valid withdrawn or dout_data changed before the transfer");
+      if (bench.req_hold && !(fch_req_valid === 1'b1 && fch_req_data === bench.req_hold_data))
+        bench.fail("fch_req_valid withdrawn or fch_req_data changed before the transfer");
+      bench.dout_hold = dout_valid === 1'b1 && dout_ready !== 1'b1;
+      bench.dout_hold_data = dout_data;
+      bench.req_hold = fch_req_valid === 1'b1 && fch_req_ready !== 1'b1;
+      bench.req_hold_data = fch_req_data;
+
+      // First sight of each output
+      if (dout_valid === 1'b1 && !bench.dout_head_seen) begin
+        index = int'(dout_data[12:8]);
+        if (bench.pending[index].size() > 0 && bench.descs[bench.pending[index][0]].first_valid < 0)
+          bench.descs[bench.pending[index][0]].first_valid = bench.cycle;
+      end
+      bench.dout_head_seen = dout_valid === 1'b1 && dout_ready !== 1'b1;
+
+      // Transfers of this edge
+      if (fch_req_valid === 1'b1 && fch_req_ready)
+        bench.on_request(fch_req_data, bench.cycle);
+      if (dout_valid === 1'b1 && dout_ready)
+        bench.on_release(dout_data, bench.cycle);
+      if (din_valid && din_ready === 1'b1) begin
+        din_taken = 1'b1;
+        bench.on_accept(din_data, bench.cycle);
+      end
+    end
+
+    // Next response
+    if (!core_rst_n) begin
+      fch_rsp_valid <= 1'b0;
+      bench.rsp_busy = 1'b0;
+    end else if (!bench.rsp_busy) begin
+      choices.delete();
+      foreach (bench.reads[i])
+        if (bench.reads[i].ready_at <= bench.cycle)
+          choices.push_back(i);
+      if (choices.size() > 0 && !bench.chance(bench.rsp_gap_pct)) begin
+        if (bench.reorder)
+          index = choices[bench.rnd(choices.size())];
+        else
+          index = choices[0];
+        read = bench.reads[index];
+        bench.rsp_busy = 1'b1;
+        bench.rsp_tag = read.tag;
+        fch_rsp_valid <= 1'b1;
+        filler = bench.rnd64();
+        fch_rsp_data <= {filler[58:0], bench.rnd64(), read.error, read.tag, read.data};
+      end else begin
+        fch_rsp_valid <= 1'b0;
+        fch_rsp_data <= {bench.rnd64(), bench.rnd64(), bench.rnd64(), bench.rnd64()};
+      end
+    end
+
+    // Next input packet
+    if (!din_valid || din_taken) begin
+      if (bench.din_queue.size() > 0 && !bench.chance(bench.din_gap_pct)) begin
+        din_valid <= 1'b1;
+        din_data <= bench.din_queue.pop_front();
+      end else begin
+        din_valid <= 1'b0;
+      end
+    end
+
+    // Watchdogs
+    if (!bench.finishing && bench.cycle > bench.watchdog_cycles) begin
+      bench.fail($sformatf("watchdog: run exceeded %0d cycles", bench.watchdog_cycles));
+      bench.finish_run();
+    end
+    if (!bench.finishing && (bench.in_flight > 0 || din_valid) && bench.cycle > bench.last_progress + 5000) begin
+      bench.fail($sformatf("no transfer on din or dout for 5000 cycles with %0d descriptors held", bench.in_flight));
+      bench.stalled = 1'b1;
+    end
+    if (!bench.finishing && bench.errors >= 8)
+      bench.finish_run();
+    bench.cycle++;
+  end
+
+  // Readies chosen between edges
+  always @(negedge core_clk) begin
+    if (bench.inv_stall_left > 0) begin
+      dout_ready = 1'b0;
+      bench.inv_stall_left--;
+    end else if (bench.inv_stall_armed && dout_valid === 1'b1 && dout_data[7:0] == OP_LOCAL_INV
+                 && dout_data[95:72] == bench.inv_stall_key) begin
+      bench.inv_stall_armed = 1'b0;
+      bench.inv_stall_left = 40;
+      dout_ready = 1'b0;
+    end else if (bench.dout_toggle != 0) begin
+      dout_ready = bench.cycle[0];
+    end else begin
+      dout_ready = bench.chance(bench.dout_ready_pct);
+    end
+    fch_req_ready = bench.chance(bench.req_ready_pct);
+  end
+
+  // ------------------------------------------------------------------
+  // PCIe-clock edge: doorbell driver
+
+  always @(posedge pcie_clk) begin
+    bit taken;
+    int slot;
+    if (bench.checks_armed && (!core_rst_n || !pcie_rst_n) && db_ready === 1'b1)
+      bench.fail("db_ready high at a pcie_clk edge during a reset");
+    taken = core_rst_n && pcie_rst_n && db_valid && db_ready === 1'b1;
+    if (taken) begin
+      slot = int'(db_data[4:0]);
+      bench.db_log_cycle[slot].push_back(bench.cycle);
+      bench.db_log_pi[slot].push_back(db_data[31:16]);
+      -> db_transfer_event;
+    end
+    if (!db_valid || taken) begin
+      if (bench.db_queue.size() > 0 && !bench.chance(bench.db_gap_pct)) begin
+        db_valid <= 1'b1;
+        db_data <= bench.db_queue.pop_front();
+      end else begin
+        db_valid <= 1'b0;
+      end
+    end
+    bench.pcie_cycle++;
+  end
+
+  // Resets take effect at assertion
+  always @(negedge core_rst_n) begin
+    bench.reset_log.push_back(bench.cycle);
+    bench.core_reset_model();
+    fch_rsp_valid = 1'b0;
+    -> core_reset_event;
+  end
+
+  always @(negedge pcie_rst_n) begin
+    bench.reset_log.push_back(bench.cycle);
+  end
+
+  // ------------------------------------------------------------------
+  // Test steps
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic put(input packet_t packet);
+    bench.din_queue.push_back(packet);
+  endtask
+
+  task automatic ring(input int slot, input logic [15:0] pi);
+    logic [63:0] record;
+    record = bench.rnd64();
+    record[4:0] = 5'(slot);
+    record[31:16] = pi;
+    bench.pi_rung[slot] = pi;
+    bench.db_queue.push_back(record);
+  endtask
+
+  // Ring well ahead of every descriptor that will be sent
+  task automatic ring_ahead(input logic [31:0] mask);
+    for (int s = 0; s < SLOTS; s++)
+      if (mask[s])
+        ring(s, bench.wqe_next[s] + 16'h3000);
+  endtask
+
+  function automatic logic [15:0] slot_pd_for(input int slot);
+    return (slot % 8 == 7) ? 16'h1000 + 16'(slot) : PD_COMMON;
+  endfunction
+
+  // Registers for the plan view, sent in stream order
+  task automatic configure(input logic [63:0] key_base, input logic [63:0] page_base, input bit translate,
+                           input logic [31:0] mask);
+    bench.plan_key_base = key_base;
+    bench.plan_page_base = page_base;
+    bench.plan_translate = translate;
+    put(bench.make_write(REG_KEY_TABLE_BASE, key_base));
+    put(bench.make_write(REG_PAGE_TABLE_BASE, page_base));
+    put(bench.make_write(REG_MODE, {63'(bench.rnd64()) << 1} | 64'(translate)));
+    for (int s = 0; s < SLOTS; s++) begin
+      if (mask[s]) begin
+        bench.plan_pd[s] = slot_pd_for(s);
+        put(bench.make_write(REG_SLOT_CONFIG + 8'(s), {47'b0, 1'b1, bench.plan_pd[s]}));
+      end
+    end
+  endtask
+
+  task automatic set_slot(input int slot, input bit enable, input logic [15:0] pd);
+    bench.plan_pd[slot] = pd;
+    put(bench.make_write(REG_SLOT_CONFIG + 8'(slot), {32'(bench.rnd64()) & 32'hFFFE_0000, 15'b0, enable, pd}));
+  endtask
+
+  function automatic bit idle();
+    return bench.din_queue.size() == 0 && !din_valid && bench.in_flight == 0 && bench.db_queue.size() == 0 && !db_valid;
+  endfunction
+
+  task automatic dump_pending();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (bench.pending[s].size() > 0)
+        bench.note($sformatf("  slot %0d holds %0d, head WQE %h opcode %h accepted at %0d, enabled %0d, doorbell %0d",
+                       s, bench.pending[s].size(), bench.descs[bench.pending[s][0]].wqe, bench.descs[bench.pending[s][0]].data[7:0],
+                       bench.descs[bench.pending[s][0]].accepted, bench.descs[bench.pending[s][0]].enabled,
+                       bench.gate_open(s, bench.descs[bench.pending[s][0]].wqe, bench.cycle)));
+      if (bench.pending[s].size() > 0)
+        bench.note($sformatf("  its %0d key(s): %h %h %h", bench.descs[bench.pending[s][0]].count, bench.descs[bench.pending[s][0]].keys[0],
+                       bench.descs[bench.pending[s][0]].keys[1], bench.descs[bench.pending[s][0]].keys[2]));
+    end
+    bench.note($sformatf("  %0d reads outstanding", bench.reads.size()));
+    foreach (bench.reads[i])
+      bench.note($sformatf("  tag %0d %s %h issued at %0d", bench.reads[i].tag, bench.reads[i].kind ? "page" : "context", bench.reads[i].address,
+                     bench.reads[i].issued));
+  endtask
+
+  task automatic drain(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!idle()) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        bench.fail($sformatf("%s: not drained after %0d cycles, %0d held, %0d packets queued", what, limit, bench.in_flight,
+                       bench.din_queue.size()));
+        bench.stalled = 1'b1;
+        forever
+          cycles(1);
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int limit);
+    int waited;
+    waited = 0;
+    while (bench.din_queue.size() > 0 || din_valid) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        bench.fail("input not accepted in time");
+        bench.stalled = 1'b1;
+        forever
+          cycles(1);
+      end
+    end
+  endtask
+
+  task automatic wait_doorbells();
+    while (bench.db_queue.size() > 0 || db_valid)
+      cycles(1);
+  endtask
+
+  task automatic throttle(input int depth);
+    while (bench.din_queue.size() > depth)
+      cycles(1);
+  endtask
+
+  function automatic int releases_between(input int slot, input longint first, input longint last);
+    int count;
+    count = 0;
+    foreach (bench.slot_release_log[slot][i])
+      if (bench.slot_release_log[slot][i] >= first && bench.slot_release_log[slot][i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  // Hold a reset low for a time in ns
+  task automatic pulse_reset(input bit core, input bit pcie, input real length);
+    if (core)
+      core_rst_n = 1'b0;
+    if (pcie)
+      pcie_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+  endtask
+
+  task automatic start_measure(input int group);
+    bench.group_current = group;
+    bench.group_release_cycles.delete();
+    bench.group_accept_cycles.delete();
+    bench.group_latency_max = 0;
+    bench.group_latency_min = 1000000;
+    bench.in_flight_peak = bench.in_flight;
+  endtask
+
+  // Random descriptor of the mixed workload
+  function automatic packet_t random_descriptor(input logic [31:0] mask, input int fresh_pct, input int inv_pct);
+    int slot;
+    int count;
+    int pick;
+    logic [23:0] keys [3];
+    logic [7:0] opcode;
+    do
+      slot = bench.rnd(SLOTS);
+    while (!mask[slot]);
+    if (bench.chance(inv_pct))
+      return bench.make_inv(slot, bench.hot_key());
+    pick = bench.rnd(100);
+    count = pick < 5 ? 0 : pick < 15 ? 1 : pick < 35 ? 2 : 3;
+    for (int n = 0; n < 3; n++) begin
+      pick = bench.rnd(100);
+      if (pick < fresh_pct)
+        keys[n] = bench.fresh_key();
+      else if (pick < fresh_pct + 10 && n > 0)
+        keys[n] = keys[n - 1];
+      else
+        keys[n] = bench.hot_key();
+    end
+    opcode = OP_SEND;
+    if (bench.chance(5)) begin
+      opcode = 8'(bench.rnd64());
+      if (opcode == OP_LOCAL_INV || opcode == OP_REG_WRITE || opcode == OP_FLUSH)
+        opcode = 8'hFF;
+    end
+    return bench.make_send(slot, count, keys[0], keys[1], keys[2], opcode);
+  endfunction
+
+  // Warm the cache with every hot key
+  task automatic warm_pools(input int slot);
+    for (int i = 0; i < 24; i++)
+      put(bench.make_send(slot, 3, bench.pool[i % 4][i], bench.pool[(i + 1) % 4][i], bench.pool[(i + 2) % 4][i]));
+    for (int i = 0; i < 24; i++)
+      put(bench.make_send(slot, 3, bench.pool[(i + 3) % 4][i], bench.pool[(i + 1) % 4][(i + 7) % 24], bench.pool[(i + 2) % 4][(i + 13) % 24]));
+    drain(20000, "warm-up");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic test_workload();
+    longint start;
+    int count;
+    bench.build_pools();
+    configure(64'h0000_0040_0000_0000, '0, 1'b0, 32'h0000_00FF);
+    ring_ahead(32'h0000_00FF);
+    bench.delay_min = 8;
+    bench.delay_max = 40;
+    start = bench.cycle;
+    bench.note("mixed traffic on 8 slots, 3600 descriptors");
+    for (int i = 0; i < 3600; i++) begin
+      if (bench.chance(2) && i > 100) begin
+        logic [23:0] key;
+        key = bench.hot_key();
+        if (bench.chance(50))
+          bench.inv_change[key].push_back(bench.new_context());
+        put(bench.make_inv(bench.rnd(8), key));
+      end else begin
+        put(random_descriptor(32'h0000_00FF, 8, 0));
+      end
+      throttle(48);
+      if (i % 600 == 599)
+        bench.note($sformatf("%0d descriptors sent, %0d released", i + 1, bench.total_released));
+    end
+    drain(20000, "workload");
+    count = int'(bench.cycle - start);
+    bench.note($sformatf("workload done in %0d cycles, %0d reads, peak %0d outstanding", count, bench.total_requests, bench.outstanding_peak));
+    $display("FIGURE cycles %0d", count);
+  endtask
+
+  // Steady window of bank-distinct hits
+  task automatic hit_window(input int slot, input int group, output int percent, output int latency,
+                            output int peak, output int entries);
+    longint start;
+    longint first;
+    longint last;
+    int outputs;
+    int window;
+    int reads_in_window;
+    int dense;
+    int slot_now;
+    for (int b = 0; b < 4; b++)
+      bench.pool_next[b] = 0;
+    start_measure(group);
+    for (int i = 0; i < 1100; i++) begin
+      slot_now = slot >= 0 ? slot : i % SLOTS;
+      put(bench.make_send(slot_now, 3, bench.pool_key(i % 4), bench.pool_key((i + 1) % 4), bench.pool_key((i + 2) % 4)));
+    end
+    drain(20000, "hit window");
+    window = 1024;
+    first = bench.group_release_cycles[0];
+    outputs = 0;
+    foreach (bench.group_release_cycles[i])
+      if (bench.group_release_cycles[i] >= first && bench.group_release_cycles[i] < first + window)
+        outputs++;
+    last = bench.group_release_cycles[bench.group_release_cycles.size() - 1];
+    reads_in_window = 0;
+    foreach (bench.request_cycles[i])
+      if (bench.request_cycles[i] >= bench.group_accept_cycles[0] && bench.request_cycles[i] <= last)
+        reads_in_window++;
+    if (reads_in_window != 0)
+      bench.fail($sformatf("%0d reads during a window of cache hits", reads_in_window));
+
+    // Window entries held from E1 to E9 of each descriptor
+    entries = 0;
+    for (int i = 0; i < bench.group_accept_cycles.size(); i++) begin
+      dense = 0;
+      for (int j = i; j < bench.group_accept_cycles.size() && bench.group_accept_cycles[j] < bench.group_accept_cycles[i] + 8; j++)
+        dense++;
+      if (3 * dense > entries)
+        entries = 3 * dense;
+    end
+    percent = 100 * outputs / window;
+    latency = bench.group_latency_max;
+    peak = bench.in_flight_peak;
+    bench.note($sformatf("%s: %0d outputs in %0d cycles, latency %0d to %0d, %0d in flight at most",
+                   slot >= 0 ? "single slot" : "all slots", outputs, window, bench.group_latency_min, bench.group_latency_max, peak));
+    if (bench.group_latency_max != HIT_LATENCY || bench.group_latency_min != HIT_LATENCY)
+      bench.fail($sformatf("hit latency %0d to %0d cycles, the interface gives %0d", bench.group_latency_min, bench.group_latency_max,
+                     HIT_LATENCY));
+    if (outputs < window)
+      bench.fail($sformatf("hit throughput %0d of %0d cycles, the interface gives one descriptor per cycle", outputs, window));
+    bench.group_current = 0;
+  endtask
+
+  task automatic test_hit_rate();
+    int percent_all;
+    int percent_one;
+    int latency_all;
+    int latency_one;
+    int peak_all;
+    int peak_one;
+    int entries_all;
+    int entries_one;
+    bench.build_pools();
+    configure('0, '0, 1'b0, '1);
+    ring_ahead('1);
+    bench.note("warming 96 keys, 24 on each context bank");
+    warm_pools(0);
+    bench.note("window over all 32 slots");
+    hit_window(-1, 1, percent_all, latency_all, peak_all, entries_all);
+    bench.note("window on slot 0 alone");
+    hit_window(0, 2, percent_one, latency_one, peak_one, entries_one);
+    $display("FIGURE hit_throughput_pct %0d", percent_all < percent_one ? percent_all : percent_one);
+    $display("FIGURE hit_latency_cycles %0d", latency_all > latency_one ? latency_all : latency_one);
+    $display("FIGURE hit_in_flight_peak %0d", peak_all > peak_one ? peak_all : peak_one);
+    $display("FIGURE hit_window_entries %0d", entries_all > entries_one ? entries_all : entries_one);
+  endtask
+
+  task automatic test_miss_order();
+    logic [15:0] pages [6];
+    logic [23:0] key;
+    logic [23:0] keys [3];
+    int reads_before [4];
+    int after;
+    pages = '{16'h0012, 16'h0013, 16'h0112, 16'h0200, 16'h0301, 16'h0402};
+    bench.build_pools();
+    configure(64'h0000_0000_0100_0000, 64'h0000_0007_7700_0005, 1'b1, 32'h0000_003F);
+    for (int p = 0; p < 6; p++)
+      bench.setup_page(pages[p], p < 4 ? 0 : p == 4 ? 1 : 2);
+    ring_ahead(32'h0000_003F);
+    bench.delay_min = 20;
+    bench.delay_max = 220;
+    bench.reorder = 1'b1;
+
+    // Misses, out of order
+    bench.note("180 descriptors of fresh keys on six pages, responses out of order");
+    for (int i = 0; i < 180; i++) begin
+      for (int n = 0; n < 3; n++) begin
+        int pick;
+        pick = bench.rnd(100);
+        if (pick < 70)
+          keys[n] = bench.fresh_key_in_page(pages[bench.rnd(4)]);
+        else if (pick < 78)
+          keys[n] = bench.fresh_key_in_page(pages[4]);
+        else if (pick < 86)
+          keys[n] = bench.fresh_key_in_page(pages[5]);
+        else begin
+          keys[n] = bench.fresh_key_in_page(pages[bench.rnd(4)]);
+          bench.mem_error[bench.key_address(1'b1, bench.plan_key_base, bench.plan_page_base, keys[n], bench.cycle + 1)] = 1'b1;
+        end
+      end
+      put(bench.make_send(bench.rnd(6), 1 + bench.rnd(3), keys[0], keys[1], keys[2]));
+      throttle(16);
+    end
+    drain(30000, "misses");
+    bench.note($sformatf("peak %0d reads outstanding", bench.outstanding_peak));
+    $display("FIGURE miss_outstanding_peak %0d", bench.outstanding_peak);
+
+    // One read for a key repeated while its entry is open
+    bench.note("six descriptors naming one missing key");
+    key = bench.fresh_key_in_page(pages[0]);
+    bench.delay_override[bench.key_address(1'b1, bench.plan_key_base, bench.plan_page_base, key, bench.cycle + 1)] = 150;
+    put(bench.make_send(1, 3, key, key, key));
+    for (int i = 0; i < 5; i++)
+      put(bench.make_send(1, 3, bench.fresh_key_in_page(pages[1]), key, bench.hot_key()));
+    drain(5000, "repeated key");
+    after = bench.request_count(1'b0, bench.key_address(1'b1, bench.plan_key_base, bench.plan_page_base, key, bench.cycle + 1));
+    if (after != 1)
+      bench.fail($sformatf("key %h named by six descriptors while its entry was open was read %0d times", key, after));
+
+    // No page-table read for a cached page
+    bench.note("fresh keys on cached pages");
+    for (int p = 0; p < 4; p++)
+      reads_before[p] = bench.request_count(1'b1, bench.pte_address(bench.plan_page_base, {pages[p], 8'h00}));
+    for (int i = 0; i < 60; i++)
+      put(bench.make_send(bench.rnd(6), 3, bench.fresh_key_in_page(pages[bench.rnd(4)]), bench.fresh_key_in_page(pages[bench.rnd(4)]),
+                    bench.fresh_key_in_page(pages[bench.rnd(4)])));
+    drain(20000, "cached pages");
+    for (int p = 0; p < 4; p++) begin
+      after = bench.request_count(1'b1, bench.pte_address(bench.plan_page_base, {pages[p], 8'h00}));
+      if (after != reads_before[p])
+        bench.fail($sformatf("page %h was cached but read again %0d times", pages[p], after - reads_before[p]));
+    end
+
+    // In order with long delays
+    bench.note("in-order responses");
+    bench.reorder = 1'b0;
+    for (int i = 0; i < 40; i++)
+      put(bench.make_send(bench.rnd(6), 3, bench.fresh_key_in_page(pages[bench.rnd(4)]), bench.hot_key(), bench.fresh_key_in_page(pages[bench.rnd(4)])));
+    drain(20000, "in order");
+  endtask
+
+  task automatic test_backpressure();
+    logic [23:0] keys [3];
+    int bank;
+    int slot;
+    bench.build_pools();
+    configure(64'h0000_1234_5678_9AB7, '0, 1'b0, 32'h0000_0FFF);
+    bench.din_gap_pct = 30;
+    bench.dout_ready_pct = 55;
+    bench.req_ready_pct = 60;
+    bench.rsp_gap_pct = 30;
+    bench.db_gap_pct = 50;
+    bench.delay_min = 4;
+    bench.delay_max = 120;
+    bench.note("1200 descriptors with gaps on every port, doorbells rung per descriptor");
+    for (int i = 0; i < 1200; i++) begin
+      if (i == 400) begin
+        bench.note("dout_ready toggling each cycle");
+        bench.dout_toggle = 1;
+      end
+      if (i == 800)
+        bench.dout_toggle = 0;
+      slot = bench.chance(40) ? 0 : bench.rnd(12);
+      if (bench.chance(25)) begin
+        bank = bench.rnd(4);
+        keys[0] = bench.fresh_key_on_bank(bank);
+        keys[1] = bench.chance(50) ? bench.fresh_key_on_bank(bank) : bench.pool_key(bank);
+        keys[2] = bench.chance(50) ? bench.pool_key(bank) : bench.fresh_key_on_bank((bank + 1) % 4);
+      end else begin
+        for (int n = 0; n < 3; n++)
+          keys[n] = bench.chance(20) ? bench.fresh_key() : bench.hot_key();
+      end
+      ring(slot, bench.wqe_next[slot] + 16'd1);
+      put(bench.make_send(slot, bench.chance(85) ? 3 : bench.rnd(3), keys[0], keys[1], keys[2]));
+      throttle(8);
+      if (i % 300 == 299)
+        bench.note($sformatf("%0d descriptors sent, %0d released", i + 1, bench.total_released));
+    end
+    drain(40000, "back-pressure");
+  endtask
+
+  task automatic test_review_fence();
+    logic [23:0] key;
+    logic [23:0] miss_key;
+    longint inv_release;
+    longint follower_release;
+    int during;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_00FF);
+    ring_ahead(32'h0000_00FF);
+    warm_pools(0);
+
+    // L2a: cached key with no window entry
+    bench.note("L2a: LOCAL_INV of a cached key, then a send naming it on the same slot");
+    for (int round = 0; round < 6; round++) begin
+      key = bench.pool[round % 4][round];
+      bench.inv_change[key].push_back(bench.new_context());
+      put(bench.make_inv(1, key));
+      if (round % 2 == 1)
+        put(bench.make_send(2, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      put(bench.make_send(1, 3, key, bench.hot_key(), key));
+      drain(2000, "L2a");
+    end
+
+    // Refetch sees memory as changed at the LOCAL_INV transfer
+    bench.note("LOCAL_INV held at dout for 40 cycles while its follower waits");
+    for (int round = 0; round < 3; round++) begin
+      key = bench.pool[(round + 1) % 4][round + 8];
+      bench.inv_change[key].push_back(bench.new_context());
+      bench.inv_stall_key = key;
+      bench.inv_stall_armed = 1'b1;
+      put(bench.make_inv(3, key));
+      put(bench.make_send(3, 2, key, bench.hot_key(), '0));
+      put(bench.make_send(4, 1, key, '0, '0));
+      drain(2000, "refetch");
+    end
+
+    // L2b: two LOCAL_INVs of one key from two slots
+    for (int order = 0; order < 2; order++) begin
+      int first_slot;
+      int second_slot;
+      first_slot = order == 0 ? 5 : 6;
+      second_slot = order == 0 ? 6 : 5;
+      bench.note($sformatf("L2b: LOCAL_INVs on slots 5 and 6, slot %0d released first", first_slot));
+      key = bench.pool[2][order + 16];
+      ring(5, bench.wqe_next[5]);
+      ring(6, bench.wqe_next[6]);
+      wait_doorbells();
+      bench.inv_change[key].push_back(bench.new_context());
+      bench.inv_change[key].push_back(bench.new_context());
+      put(bench.make_inv(5, key));
+      put(bench.make_inv(6, key));
+      put(bench.make_send(5, 3, key, bench.hot_key(), key));
+      put(bench.make_send(6, 3, bench.hot_key(), key, bench.hot_key()));
+      cycles(60);
+      ring(first_slot, bench.wqe_next[first_slot] + 16'h3000);
+      cycles(100);
+      ring(second_slot, bench.wqe_next[second_slot] + 16'h3000);
+      drain(3000, "L2b");
+    end
+
+    // O5: a stream on slot 2 keeps its rate while slot 1 refetches
+    bench.note("O5: miss and LOCAL_INV on slot 1, stream naming the key on slot 2");
+    miss_key = bench.fresh_key();
+    bench.delay_override[bench.context_address(bench.plan_key_base, miss_key)] = 100;
+    bench.inv_change[miss_key].push_back(bench.new_context());
+    put(bench.make_send(1, 1, miss_key, '0, '0));
+    put(bench.make_inv(1, miss_key));
+    put(bench.make_send(1, 2, miss_key, bench.hot_key(), '0));
+    for (int i = 0; i < 300; i++)
+      put(bench.make_send(2, 1, miss_key, '0, '0));
+    drain(5000, "O5");
+    inv_release = bench.descs[pending_last_id(1, 1)].released;
+    follower_release = bench.descs[pending_last_id(1, 0)].released;
+    during = releases_between(2, inv_release + 1, follower_release - 1);
+    bench.note($sformatf("slot 2 released %0d descriptors in the %0d cycles of slot 1's refetch", during,
+                   follower_release - inv_release - 1));
+    $display("FIGURE o5_other_slot_releases %0d", during);
+    if (4 * during < 3 * (follower_release - inv_release - 1))
+      bench.fail("slot 2 lost its rate while slot 1 waited for its refetch");
+
+    // Merged key that is already ready
+    bench.note("merged ready key picked early, 30 rounds");
+    for (int round = 0; round < 30; round++) begin
+      key = bench.hot_key();
+      miss_key = bench.fresh_key();
+      bench.delay_override[bench.context_address(bench.plan_key_base, miss_key)] = 60 + bench.rnd(40);
+      put(bench.make_send(3, 2, key, miss_key, '0));
+      put(bench.make_send(4 + round % 3, 1, key, '0, '0));
+      if (round % 2 == 0)
+        put(bench.make_send(4 + round % 3, 2, key, key, '0));
+      drain(2000, "merged key");
+    end
+
+    // Repeated LOCAL_INVs of one key on one slot at full rate
+    bench.note("LOCAL_INVs of one key back to back on slot 1, each followed by a send naming it");
+    for (int round = 0; round < 4; round++) begin
+      key = bench.hot_key();
+      for (int i = 0; i < 6; i++) begin
+        if (bench.chance(50))
+          bench.inv_change[key].push_back(bench.new_context());
+        put(bench.make_inv(1, key));
+        if (i % 2 == 1)
+          put(bench.make_inv(1, key));
+        put(bench.make_send(1 + round % 2, 2, key, bench.hot_key(), '0));
+      end
+      drain(3000, "repeated LOCAL_INV");
+    end
+
+    // At most eight LOCAL_INVs in flight
+    bench.note("ten LOCAL_INVs on an unrung slot");
+    ring(6, bench.wqe_next[6]);
+    wait_doorbells();
+    for (int i = 0; i < 10; i++)
+      put(bench.make_inv(6, bench.hot_key()));
+    put(bench.make_send(7, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    cycles(300);
+    if (bench.inv_pending < INV_LIMIT || bench.inv_pending > INV_LIMIT + 2)
+      bench.fail($sformatf("%0d LOCAL_INVs accepted on an unrung slot, expected %0d rows and at most two more in the skid",
+                     bench.inv_pending, INV_LIMIT));
+    if (bench.pending[7].size() != 0 && bench.inv_pending < INV_LIMIT + 2)
+      bench.fail("a send behind a ninth LOCAL_INV passed it");
+    ring(6, bench.wqe_next[6] + 16'h3000);
+    drain(3000, "LOCAL_INV limit");
+  endtask
+
+  // Identifier of a released descriptor of a slot, counted back from the newest
+  function automatic int pending_last_id(input int slot, input int back);
+    int seen;
+    seen = 0;
+    for (int i = bench.descs.size() - 1; i >= 0; i--) begin
+      if (bench.descs[i].slot == slot && !bench.descs[i].dropped) begin
+        if (seen == back)
+          return i;
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_review_slots();
+    logic [23:0] miss_key;
+    logic [23:0] held_keys[$];
+    longint miss_start;
+    longint miss_end;
+    int during;
+    int id;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_1FFF);
+    ring_ahead(32'h0000_1FF7);
+    warm_pools(0);
+
+    // O4: a 100-bench.cycle miss on slot 7 while slots 8 and 9 alternate
+    bench.note("O4: 100-cycle miss on slot 7, slots 8 and 9 alternating");
+    for (int b = 0; b < 4; b++)
+      bench.pool_next[b] = 0;
+    miss_key = bench.fresh_key();
+    bench.delay_override[bench.context_address(bench.plan_key_base, miss_key)] = 100;
+    put(bench.make_send(7, 3, miss_key, bench.pool_key(1), bench.pool_key(2)));
+    for (int i = 0; i < 300; i++)
+      put(bench.make_send(8 + i % 2, 3, bench.pool_key(i % 4), bench.pool_key((i + 1) % 4), bench.pool_key((i + 2) % 4)));
+    drain(5000, "O4");
+    id = pending_last_id(7, 0);
+    miss_start = bench.descs[id].accepted;
+    miss_end = bench.descs[id].released;
+    during = releases_between(8, miss_start, miss_end) + releases_between(9, miss_start, miss_end);
+    bench.note($sformatf("slots 8 and 9 released %0d descriptors during the %0d-cycle miss", during, miss_end - miss_start));
+    $display("FIGURE o4_releases_during_miss %0d", during);
+    if (2 * during < miss_end - miss_start)
+      bench.fail("other slots stalled during a miss on slot 7");
+
+    // L3: ten unrung slot-3 descriptors hold 30 entries, slot 5 passes, slot 3 is disabled
+    bench.note("L3: ten unrung slot-3 descriptors with 30 fresh keys, then slot 5, then slot 3 disabled");
+    ring(3, bench.wqe_next[3]);
+    wait_doorbells();
+    held_keys.delete();
+    for (int i = 0; i < 10; i++) begin
+      logic [23:0] keys [3];
+      for (int n = 0; n < 3; n++) begin
+        keys[n] = bench.fresh_key();
+        held_keys.push_back(keys[n]);
+      end
+      put(bench.make_send(3, 3, keys[0], keys[1], keys[2]));
+    end
+    wait_accepted(2000);
+    cycles(200);
+    for (int i = 0; i < 40; i++)
+      put(bench.make_send(5, 3, held_keys[bench.rnd(30)], held_keys[bench.rnd(30)], i % 4 == 0 ? bench.fresh_key() : held_keys[bench.rnd(30)]));
+    wait_accepted(3000);
+    cycles(100);
+    if (bench.pending[5].size() != 0)
+      bench.fail($sformatf("slot 5 holds %0d descriptors while slot 3 waits for its doorbell", bench.pending[5].size()));
+    if (bench.pending[3].size() != 10)
+      bench.fail($sformatf("slot 3 holds %0d descriptors without a doorbell", bench.pending[3].size()));
+    set_slot(3, 1'b0, bench.plan_pd[3]);
+    put(bench.make_send(5, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    drain(3000, "L3 disable");
+    set_slot(3, 1'b1, slot_pd_for(3));
+    ring(3, bench.wqe_next[3] + 16'h3000);
+
+    // L3: an eleventh descriptor exceeds the window, a doorbell frees it
+    bench.note("L3: eleven unrung slot-3 descriptors with 33 fresh keys, then slot 5, then the slot-3 doorbell");
+    ring(3, bench.wqe_next[3]);
+    wait_doorbells();
+    for (int i = 0; i < 11; i++)
+      put(bench.make_send(3, 3, bench.fresh_key(), bench.fresh_key(), bench.fresh_key()));
+    for (int i = 0; i < 20; i++)
+      put(bench.make_send(5, 1, bench.fresh_key(), '0, '0));
+    cycles(400);
+    bench.note($sformatf("slot 5 released %0d of 20 while slot 3 held %0d", 20 - bench.pending[5].size() - bench.din_queue.size()
+                   - (din_valid ? 1 : 0), bench.pending[3].size()));
+    ring(3, bench.wqe_next[3] + 16'h3000);
+    drain(3000, "L3 doorbell");
+
+    // L5: PD write between descriptors of slot 4
+    for (int held = 0; held < 2; held++) begin
+      logic [15:0] pd;
+      bench.note($sformatf("L5: slot-4 descriptors around a PD write, %s", held ? "doorbell held" : "doorbell rung"));
+      if (held) begin
+        ring(4, bench.wqe_next[4]);
+        wait_doorbells();
+      end
+      for (int i = 0; i < 6; i++)
+        put(bench.make_send(4, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      pd = held ? PD_COMMON : 16'h0BAD;
+      set_slot(4, 1'b1, pd);
+      for (int i = 0; i < 6; i++)
+        put(bench.make_send(4, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      if (held) begin
+        cycles(200);
+        if (bench.pending[4].size() < 6 || bench.pending[4].size() > 7)
+          bench.fail($sformatf("slot 4 holds %0d descriptors while its PD write waits, expected 6 and one in the skid",
+                         bench.pending[4].size()));
+        ring(4, bench.wqe_next[4] + 16'h3000);
+      end
+      drain(3000, "L5");
+    end
+
+    // Disable after a PCIe reset, with traffic behind it
+    bench.note("disable of slot 10 after a PCIe reset, traffic on slots 11 and 12 behind it");
+    ring(10, bench.wqe_next[10] + 16'd2);
+    wait_doorbells();
+    for (int i = 0; i < 5; i++)
+      put(bench.make_send(10, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    wait_accepted(1000);
+    cycles(30);
+    #(0.41);
+    pulse_reset(1'b0, 1'b1, 20.0);
+    cycles(4);
+    ring_ahead(32'h0000_1800);
+    set_slot(10, 1'b0, bench.plan_pd[10]);
+    for (int i = 0; i < 60; i++)
+      put(bench.make_send(11 + i % 2, 3, bench.hot_key(), bench.hot_key(), bench.fresh_key()));
+    drain(3000, "disable after PCIe reset");
+  endtask
+
+  task automatic test_doorbell();
+    longint sent;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_00FF);
+    ring_ahead(32'h0000_00F7);
+    warm_pools(0);
+
+    // Gate edges: distance 0, 32768 and a doorbell moved back
+    bench.note("doorbell distances 0 and 32768, and a doorbell moved back");
+    bench.wqe_next[3] = 16'h7FF0;
+    ring(3, 16'h7FF0);
+    wait_doorbells();
+    put(bench.make_send(3, 1, bench.hot_key(), '0, '0));
+    cycles(150);
+    if (bench.pending[3].size() != 1)
+      bench.fail("slot 3 released a descriptor whose WQE index equals the producer index");
+    ring(3, 16'hFFF0);
+    cycles(150);
+    if (bench.pending[3].size() != 1)
+      bench.fail("slot 3 released a descriptor 32768 behind the producer index");
+    ring(3, 16'h7FF1);
+    drain(1000, "doorbell distances");
+    ring(3, 16'h8100);
+    wait_doorbells();
+    ring(3, 16'h7FF0);
+    wait_doorbells();
+    cycles(20);
+    put(bench.make_send(3, 1, bench.hot_key(), '0, '0));
+    cycles(150);
+    if (bench.pending[3].size() != 1)
+      bench.fail("slot 3 released past a doorbell that moved back");
+    ring(3, 16'h8100);
+    drain(1000, "doorbell moved back");
+
+    // L4: core reset with slot 3 at 0x9C50
+    bench.note("L4: core reset with slot 3 at 0x9C50, then WQE 0x9C60 without a doorbell");
+    bench.wqe_next[3] = 16'h9C40;
+    ring(3, 16'h9C50);
+    for (int i = 0; i < 16; i++)
+      put(bench.make_send(3, 2, bench.hot_key(), bench.hot_key(), '0));
+    drain(2000, "before core reset");
+    cycles(10);
+    #(0.29);
+    pulse_reset(1'b1, 1'b0, 20.0);
+    configure('0, '0, 1'b0, 32'h0000_00FF);
+    bench.wqe_next[3] = 16'h9C60;
+    put(bench.make_send(3, 2, bench.hot_key(), bench.hot_key(), '0));
+    wait_accepted(2000);
+    cycles(300);
+    if (bench.pending[3].size() != 1)
+      bench.fail("slot 3 released WQE 0x9C60 after a core reset without a new doorbell");
+    ring(3, 16'h9C61);
+    drain(2000, "after core reset");
+
+    // PCIe reset in each PCIe bench.cycle of a record's crossing
+    for (int step = 0; step < 12; step++) begin
+      bench.note($sformatf("PCIe reset %0d PCIe cycles and %0d/4 of a cycle after a slot-6 record", step / 2, 1 + 2 * (step % 2)));
+      ring(6, bench.wqe_next[6]);
+      wait_doorbells();
+      cycles(10);
+      put(bench.make_send(6, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      wait_accepted(500);
+      ring(6, bench.wqe_next[6]);
+      @(db_transfer_event);
+      sent = bench.cycle;
+      repeat (step / 2) @(posedge pcie_clk);
+      #(bench.pcie_period * (0.25 + 0.5 * (step % 2)));
+      ring(6, bench.wqe_next[6] + 16'h3000);
+      pulse_reset(1'b0, 1'b1, step % 3 == 2 ? 37.5 : 20.0);
+      drain(2000, "PCIe reset in a crossing");
+    end
+  endtask
+
+  task automatic test_config();
+    logic [23:0] changed[$];
+    logic [23:0] key;
+    bench.build_pools();
+    configure(64'h0000_0000_0020_000F, 64'h0000_0000_0900_0000, 1'b0, 32'h0000_FFFF);
+    ring_ahead(32'h0000_FFFF);
+    warm_pools(0);
+
+    // Flush with changed contexts
+    for (int round = 0; round < 3; round++) begin
+      bench.note($sformatf("flush %0d in mid-traffic after changing 16 contexts", round));
+      for (int i = 0; i < 100; i++)
+        put(random_descriptor(32'h0000_FFFF, 10, 0));
+      throttle(40);
+      changed.delete();
+      for (int i = 0; i < 16; i++) begin
+        key = bench.hot_key();
+        bench.change_key(key, bench.new_context());
+        changed.push_back(key);
+      end
+      put(bench.make_flush());
+      for (int i = 0; i < 100; i++)
+        put(bench.make_send(bench.rnd(16), 3, changed[bench.rnd(16)], bench.hot_key(), changed[bench.rnd(16)]));
+      drain(10000, "flush");
+    end
+
+    // Key table moved
+    bench.note("KEY_TABLE_BASE moved in mid-traffic, then a flush");
+    for (int i = 0; i < 80; i++)
+      put(random_descriptor(32'h0000_FFFF, 10, 0));
+    bench.plan_key_base = 64'h0000_0003_0000_0000;
+    put(bench.make_write(REG_KEY_TABLE_BASE, bench.plan_key_base));
+    put(bench.make_flush());
+    bench.build_pools();
+    for (int i = 0; i < 200; i++)
+      put(random_descriptor(32'h0000_FFFF, 10, 0));
+    drain(10000, "base moved");
+
+    // Translation switched on and off
+    bench.note("MODE.translate set in mid-traffic, then a flush");
+    for (int i = 0; i < 60; i++)
+      put(random_descriptor(32'h0000_FFFF, 10, 0));
+    bench.plan_page_base = 64'h0000_0000_0900_0000;
+    bench.plan_translate = 1'b1;
+    for (int p = 0; p < 4; p++)
+      bench.setup_page(16'h0040 + 16'(p), p == 3 ? 1 : 0);
+    put(bench.make_write(REG_MODE, 64'h1));
+    put(bench.make_flush());
+    for (int i = 0; i < 120; i++)
+      put(bench.make_send(bench.rnd(16), 3, bench.fresh_key_in_page(16'h0040 + 16'(bench.rnd(4))), bench.fresh_key_in_page(16'h0040),
+                    bench.fresh_key_in_page(16'h0041)));
+    drain(20000, "translate on");
+    bench.note("MODE.translate cleared");
+    bench.plan_translate = 1'b0;
+    put(bench.make_write(REG_MODE, 64'hFFFF_FFFF_FFFF_FFFE));
+    put(bench.make_flush());
+    for (int i = 0; i < 100; i++)
+      put(random_descriptor(32'h0000_FFFF, 10, 0));
+    drain(10000, "translate off");
+
+    // Slot writes and writes to no register
+    bench.note("slot PD writes, disables and writes to unused addresses in mid-traffic");
+    for (int i = 0; i < 600; i++) begin
+      if (i % 40 == 20)
+        set_slot(bench.rnd(16), 1'b1, bench.chance(50) ? PD_COMMON : 16'(bench.rnd64()));
+      if (i % 75 == 30) begin
+        int slot;
+        slot = bench.rnd(16);
+        set_slot(slot, 1'b0, 16'(bench.rnd64()));
+        for (int j = 0; j < 3; j++)
+          put(bench.make_send(slot, 3, bench.fresh_key() ^ 24'h800000, bench.hot_key(), bench.hot_key()));
+        set_slot(slot, 1'b1, slot_pd_for(slot));
+      end
+      if (i % 90 == 45)
+        put(bench.make_write(8'(bench.chance(50) ? 8'h03 + 8'(bench.rnd(29)) : 8'h40 + 8'(bench.rnd(190))), bench.rnd64()));
+      if (i % 150 == 100)
+        put(bench.make_flush());
+      put(random_descriptor(32'h0000_FFFF, 10, 2));
+      throttle(32);
+    end
+    drain(20000, "slot writes");
+  endtask
+
+  // Background traffic that keeps din_valid high
+  bit traffic_on = 1'b0;
+  logic [31:0] traffic_mask = '0;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      if (bench.din_queue.size() < 6)
+        put(random_descriptor(traffic_mask, 10, 1));
+      cycles(1);
+    end
+  endtask
+
+  task automatic recover(input bit core);
+    if (core) begin
+      bench.din_queue.push_front(bench.make_write(REG_KEY_TABLE_BASE, bench.plan_key_base));
+      for (int s = 0; s < SLOTS; s++)
+        if (traffic_mask[s])
+          bench.din_queue.push_front(bench.make_write(REG_SLOT_CONFIG + 8'(s), {47'b0, 1'b1, bench.plan_pd[s]}));
+    end
+    ring_ahead(traffic_mask);
+  endtask
+
+  task automatic test_resets();
+    real length;
+    int kind;
+    int slot;
+    bench.build_pools();
+    traffic_mask = 32'h0000_00FF;
+    configure('0, '0, 1'b0, traffic_mask);
+    ring_ahead(traffic_mask);
+    bench.delay_min = 4;
+    bench.delay_max = 60;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+    for (int event_number = 0; event_number < 16; event_number++) begin
+      cycles(150 + bench.rnd(350));
+      kind = event_number % 8;
+      length = (event_number / 8 == 0 || kind >= 6) ? 20.0 : 20.0 + 0.001 * real'(bench.rnd(180000));
+
+      // Assertion point, some of them inside a doorbell crossing
+      if (kind >= 6) begin
+        slot = bench.rnd(8);
+        ring(slot, bench.wqe_next[slot] + 16'h3000);
+        @(db_transfer_event);
+        repeat (bench.rnd(5)) @(posedge pcie_clk);
+      end
+      #(0.013 + 0.001 * real'(bench.rnd(1900)));
+      case (kind)
+        0, 3, 6: begin
+          bench.note($sformatf("core reset for %0.3f ns", length));
+          recover(1'b1);
+          pulse_reset(1'b1, 1'b0, length);
+        end
+        1, 4, 7: begin
+          bench.note($sformatf("PCIe reset for %0.3f ns", length));
+          recover(1'b0);
+          pulse_reset(1'b0, 1'b1, length);
+        end
+        2: begin
+          bench.note($sformatf("both resets for %0.3f ns", length));
+          recover(1'b1);
+          pulse_reset(1'b1, 1'b1, length);
+        end
+        default: begin
+          bench.note($sformatf("core reset, then PCIe reset overlapping it, %0.3f ns each", length));
+          recover(1'b1);
+          core_rst_n = 1'b0;
+          #(7.3);
+          pcie_rst_n = 1'b0;
+          #(length - 7.3);
+          core_rst_n = 1'b1;
+          #(7.3);
+          pcie_rst_n = 1'b1;
+        end
+      endcase
+    end
+    traffic_on = 1'b0;
+    cycles(2);
+    drain(20000, "resets");
+  endtask
+
+  // Report a stall between edges
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (bench.stalled && !bench.finishing) begin
+        dump_pending();
+        bench.finish_run();
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", bench.core_period));
+    #(bench.core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      #(bench.core_period / 2.0);
+      core_clk = 1'b0;
+      #(bench.core_period / 2.0);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", bench.seed));
+    bench.pcie_phase = 0.37 + 0.173 * real'(bench.seed % 7);
+    #(bench.pcie_phase);
+    forever begin
+      pcie_clk = 1'b1;
+      #(bench.pcie_period / 2.0);
+      pcie_clk = 1'b0;
+      #(bench.pcie_period / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("seed=%d", bench.seed));
+    bench.rng_state = mix64(64'(bench.seed) * 64'h1000_0000_01B3 + 64'h7);
+    bench.mem_salt = mix64(64'(bench.seed) + 64'h55);
+    for (int s = 0; s < SLOTS; s++) begin
+      bench.reg_pd[s] = '0;
+      bench.reg_enable[s] = 1'b0;
+      bench.plan_pd[s] = '0;
+      bench.wqe_next[s] = 16'(bench.rnd64());
+      bench.pi_rung[s] = '0;
+    end
+    $display("[%s] seed %0d, core_clk %0.3f ns, pcie_clk %0.3f ns with phase %0.3f ns", bench.test_name, bench.seed,
+             bench.core_period, bench.pcie_period, bench.pcie_phase);
+
+    // Initial reset of both domains
+    core_rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    #(0.1);
+    core_rst_n = 1'b0;
+    pcie_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    repeat (2) @(posedge pcie_clk);
+    #(0.2);
+    bench.checks_armed = 1'b1;
+    #(40.0);
+    core_rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    cycles(2);
+
+    case (bench.test_name)
+      "workload": begin
+        bench.watchdog_cycles = 40000;
+        test_workload();
+      end
+      "hit_rate": begin
+        bench.watchdog_cycles = 20000;
+        test_hit_rate();
+      end
+      "miss_order": begin
+        bench.watchdog_cycles = 60000;
+        test_miss_order();
+      end
+      "backpressure": begin
+        bench.watchdog_cycles = 60000;
+        test_backpressure();
+      end
+      "review_fence": begin
+        bench.watchdog_cycles = 40000;
+        test_review_fence();
+      end
+      "review_slots": begin
+        bench.watchdog_cycles = 40000;
+        test_review_slots();
+      end
+      "doorbell": begin
+        bench.watchdog_cycles = 40000;
+        test_doorbell();
+      end
+      "config": begin
+        bench.watchdog_cycles = 80000;
+        test_config();
+      end
+      "resets": begin
+        bench.watchdog_cycles = 60000;
+        test_resets();
+      end
+      default: bench.fail($sformatf("unknown test %s", bench.test_name));
+    endcase
+    cycles(20);
+    if (bench.in_flight != 0)
+      bench.fail($sformatf("%0d descriptors never released", bench.in_flight));
+    bench.finish_run();
+  end
+
+endmodule
