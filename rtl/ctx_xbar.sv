@@ -3,7 +3,7 @@
 module ctx_xbar
   import kpf_pkg::*;
 #(
-  parameter int KW_ENTRIES = 32
+  parameter int KW_ENTRIES = 27
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

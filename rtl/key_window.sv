@@ -3,7 +3,7 @@
 module key_window
   import kpf_pkg::*;
 #(
-  parameter int KW_ENTRIES = 32
+  parameter int KW_ENTRIES = 27
 ) (
   input  logic                                clk,
   input  logic                                rst_n,

@@ -3,7 +3,7 @@
 module kpf_top
   import kpf_pkg::*;
 #(
-  parameter int KW_ENTRIES = 32
+  parameter int KW_ENTRIES = 27
 ) (
   input  logic          core_clk,
   input  logic          pcie_clk,

@@ -3,7 +3,7 @@
 module release_queues
   import kpf_pkg::*;
 #(
-  parameter int KW_ENTRIES = 32,
+  parameter int KW_ENTRIES = 27,
   parameter int RECORD_BITS = 38
 ) (
   input  logic                     clk,

@@ -821,12 +821,12 @@ module kpf_tb;
     if (2 * during < miss_end - miss_start)
       bench.fail("other slots stalled during a miss on slot 7");
 
-    // L3: ten unrung slot-3 descriptors hold 30 entries, slot 5 passes, slot 3 is disabled
-    bench.note("L3: ten unrung slot-3 descriptors with 30 fresh keys, then slot 5, then slot 3 disabled");
+    // L3: one descriptor under the waiting limit on slot 3 leaves three entries for slot 5
+    bench.note($sformatf("L3: %0d unrung slot-3 descriptors with %0d fresh keys, then slot 5, then slot 3 disabled", WAITING_LIMIT - 1, 3 * (WAITING_LIMIT - 1)));
     ring(3, bench.wqe_next[3]);
     wait_doorbells();
     held_keys.delete();
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < WAITING_LIMIT - 1; i++) begin
       logic [23:0] keys [3];
       for (int n = 0; n < 3; n++) begin
         keys[n] = bench.fresh_key();
@@ -837,12 +837,12 @@ module kpf_tb;
     wait_accepted(2000);
     cycles(200);
     for (int i = 0; i < 40; i++)
-      put(bench.make_send(5, 3, held_keys[bench.rnd(30)], held_keys[bench.rnd(30)], i % 4 == 0 ? bench.fresh_key() : held_keys[bench.rnd(30)]));
+      put(bench.make_send(5, 3, held_keys[bench.rnd(3 * (WAITING_LIMIT - 1))], held_keys[bench.rnd(3 * (WAITING_LIMIT - 1))], i % 4 == 0 ? bench.fresh_key() : held_keys[bench.rnd(3 * (WAITING_LIMIT - 1))]));
     wait_accepted(3000);
     cycles(100);
     if (bench.pending[5].size() != 0)
       bench.fail($sformatf("slot 5 holds %0d descriptors while slot 3 waits for its doorbell", bench.pending[5].size()));
-    if (bench.pending[3].size() != 10)
+    if (bench.pending[3].size() != WAITING_LIMIT - 1)
       bench.fail($sformatf("slot 3 holds %0d descriptors without a doorbell", bench.pending[3].size()));
     set_slot(3, 1'b0, bench.plan_pd[3]);
     put(bench.make_send(5, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
@@ -850,11 +850,11 @@ module kpf_tb;
     set_slot(3, 1'b1, slot_pd_for(3));
     ring(3, bench.wqe_next[3] + 16'h3000);
 
-    // L3: an eleventh descriptor exceeds the window, a doorbell frees it
-    bench.note("L3: eleven unrung slot-3 descriptors with 33 fresh keys, then slot 5, then the slot-3 doorbell");
+    // L3: two descriptors over the waiting limit, a doorbell frees them
+    bench.note($sformatf("L3: %0d unrung slot-3 descriptors with fresh keys, then slot 5, then the slot-3 doorbell", WAITING_LIMIT + 2));
     ring(3, bench.wqe_next[3]);
     wait_doorbells();
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < WAITING_LIMIT + 2; i++)
       put(bench.make_send(3, 3, bench.fresh_key(), bench.fresh_key(), bench.fresh_key()));
     for (int i = 0; i < 20; i++)
       put(bench.make_send(5, 1, bench.fresh_key(), '0, '0));

@@ -15,6 +15,8 @@ package kpf_tb_pkg;
   // Limits of the interface
   localparam int SLOTS = 32;
   localparam int TAGS = 16;
+  localparam int WINDOW_ENTRIES = 27;
+  localparam int WAITING_LIMIT = WINDOW_ENTRIES / 3;
   localparam int INV_LIMIT = 8;
   localparam int HIT_LATENCY = 10;
 
