@@ -428,8 +428,8 @@ acceptance, whether or not *K* is cached or in the window.
 
 The memory partner must make every read issued after that transfer return
 the context as the execution engine leaves it after the invalidate. At most
-8 LOCAL_INVs can be between acceptance and release. A ninth waits at the
-input.
+8 LOCAL_INVs can hold a fence. A ninth waits at the head of the input buffer
+until a fence drops.
 
 Flush
 ~~~~~
@@ -437,7 +437,8 @@ Flush
 A flush removes every context and translation from the caches. Descriptors
 accepted before it may use contexts cached before it. Every descriptor
 accepted after it uses contexts read from memory after it. While the caches
-are swept (about 260 cycles) no descriptor is accepted.
+are swept (about 260 cycles) no descriptor leaves the input buffer, so
+``din_ready`` falls once the buffer holds two packets.
 
 Register writes
 ~~~~~~~~~~~~~~~
@@ -445,8 +446,13 @@ Register writes
 Writes take effect in stream order. A write to ``SLOT_CONFIG[s]`` that leaves
 the slot enabled waits at the input until slot *s* holds no descriptor.
 A write to any other register waits until the block is idle: no descriptor
-held, no read outstanding and no window entry in use. While a write waits,
-nothing behind it is accepted.
+held, no read outstanding and no window entry in use. A waiting write stays
+at the head of the input buffer, and nothing behind it passes.
+
+The input buffer holds two packets. In each rule above, a packet that waits
+keeps its place at the head of that buffer, and ``din_ready`` falls once the
+buffer is full, so up to two packets behind a waiting one are taken on
+``din_`` before the input stops.
 
 Slot disable
 ~~~~~~~~~~~~

@@ -25,7 +25,7 @@ describes the design behind it and its physical plan.
    * - ``shift`` mode
      - both clocks at 10 ns, ``scan_en`` and ``test_mode`` at 1
    * - ``KW_ENTRIES``
-     - key window entries, accepted range 16 to 48, planned 32
+     - key window entries, accepted range 16 to 48, set to 27
 
 Units
 -----
@@ -144,15 +144,23 @@ before its write.
 Key window
 ----------
 
-An entry is allocated at E1 and its reference count falls at E9. The P1 that
-follows can allocate it again, so an entry is out of use for about 9 cycles.
-At one descriptor per cycle with three keys new to the window, 27 entries are
-in use. ``KW_ENTRIES`` must be at least three times the entry life in cycles.
-With 32 entries one register stage can be added inside the life, and each
-further stage costs 3 entries, up to the 48 of the accepted range.
+An entry is allocated at E1 and its reference count falls at E9. It is free
+again one cycle later, so an entry is out of use for 9 cycles. At one
+descriptor per cycle with three keys new to the window, 27 entries are in
+use. ``KW_ENTRIES`` must be at least three times the entry life in cycles, and
+each register stage added inside the life costs 3 more entries, up to the 48
+of the accepted range.
+
+``KW_ENTRIES`` is set to 27, the least value that holds full rate. The first
+synthesis of the whole block with 32 entries gave 134,772 logic cells (25,957
+flops), well above the 50,000 of the estimate, so the window takes the
+smallest size that the throughput rule allows. The hit-rate run gives 100 %
+and 10 cycles at 27 entries, and its latency grows to 11 cycles at 24 entries.
+The block has no spare entries for an added stage. A stage added inside the
+entry life must raise ``KW_ENTRIES`` to 30.
 
 A descriptor that waits for a miss keeps its entries. At most
-``KW_ENTRIES``/3 descriptors with three new keys each can wait (10 with 32
+``KW_ENTRIES``/3 descriptors with three new keys each can wait (9 with 27
 entries), and then the input stops until the miss returns, whatever the queue
 of the next descriptor. Repeated keys take no new entry. A per-slot store for
 waiting sidecars would remove this limit but costs 16,384 flops, and it is not
