@@ -52,9 +52,14 @@ module db_ingress
   end
 
   // Replace the producer index
+  // Write each slot at a constant index. A variable part-select here becomes
+  // a partly out-of-range select in the elaborated netlist, and the 5.046
+  // release of the Verilator simulator gets that select wrong.
   always_ff @(posedge core_clk) begin
-    if (record_valid) begin
-      slot_producer[record_slot*16 +: 16] <= record_producer;
+    for (int slot = 0; slot < QUEUES; slot++) begin
+      if (record_valid & (record_slot == 5'(slot))) begin
+        slot_producer[slot*16 +: 16] <= record_producer;
+      end
     end
   end
 

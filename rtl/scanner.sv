@@ -166,7 +166,12 @@ module scanner
       end
       if (slot_write) begin
         slot_enable[write_slot] <= write_value[16];
-        slot_pd[write_slot*16 +: 16] <= write_value[15:0];
+      end
+      // Write each slot's PD at a constant index
+      for (int slot = 0; slot < QUEUES; slot++) begin
+        if (slot_write & (write_slot == 5'(slot))) begin
+          slot_pd[slot*16 +: 16] <= write_value[15:0];
+        end
       end
     end
   end

@@ -53,3 +53,9 @@ reason = "Gray-coded pointers of the doorbell FIFO"
 scheme = "qualified"
 from = ["u_db_ingress.*"]
 reason = "FIFO words are read only behind the synchronized write pointer"
+
+# test-mode reset bypass
+[[coverage.exclude]]
+module = "kpf_reset_sync"
+text = ["assign rst_n = test_mode ? async_rst_n : second_stage;"]
+reason = "test_mode is held at 0 in functional use, so only scan patterns take the pin reset through this arm"
