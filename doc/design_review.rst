@@ -22,7 +22,7 @@ second. Bench runs are named by their ``+test`` plusarg.
        14 cycles.
      - high
      - Readiness is kept for the first two descriptors of each queue.
-     - ``+test=workload`` on a single queue, over at least 16 descriptors
+     - ``+test=hit_rate`` on a single queue, over at least 16 descriptors
        (``hit_throughput_pct`` 100, ``hit_latency_cycles`` at most 13)
    * - O2
      - The hold read bank was fixed a cycle ahead without a stage for it, so
@@ -32,7 +32,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - The pick is registered at P7, the read is at P8, and a write takes
        the bank not read at its edge. The hit path is 10 stages.
      - assertion in the hold wrapper (no bank read and written at one edge)
-       in every run, and ``hit_latency_cycles`` in ``+test=workload``
+       in every run, and ``hit_latency_cycles`` in ``+test=hit_rate``
    * - O3
      - Three new keys per descriptor need three entries per cycle of entry
        life, so 32 entries held full rate only up to a life of about 10
@@ -40,7 +40,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - high
      - Entries are released at P9, ``KW_ENTRIES`` is at least three times the
        life, and each added stage costs 3 entries, up to 48.
-     - ``+test=workload`` with three new keys on three banks, printing the
+     - ``+test=hit_rate`` with three new keys on three banks, printing the
        peak window occupancy
    * - O4
      - Descriptors behind a 100-cycle miss keep their entries, so the window
@@ -50,7 +50,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - None in hardware. A per-slot sidecar store (16,384 flops) is too large.
        The limit of ``KW_ENTRIES``/3 waiting descriptors is specified and
        measured, and repeated keys take no entry.
-     - ``+test=miss_order`` (two alternating slots, one 100-cycle miss,
+     - ``+test=review_slots`` (two alternating slots, one 100-cycle miss,
        releases of the other slot counted during the miss)
    * - O5
      - A LOCAL_INV closed the entry for its key to every queue, so other
@@ -58,7 +58,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - medium
      - The fence table holds (key, queue), and only later descriptors of that
        queue bind behind the fence.
-     - ``+test=fences`` (miss, LOCAL_INV on slot 1, stream on slot 2, slot 2
+     - ``+test=review_fence`` (miss, LOCAL_INV on slot 1, stream on slot 2, slot 2
        release rate), Murphi message model
    * - L1
      - With registered readies and synchronous resets, ``din_ready`` was
@@ -76,7 +76,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - high
      - Every LOCAL_INV takes a fence row at acceptance, and a new entry waits
        for the rows of its own queue.
-     - ``+test=fences`` against the reference model, Murphi message model,
+     - ``+test=review_fence`` against the reference model, Murphi message model,
        ``test_local_invalidate_fences_own_slot`` in the model tests
    * - L3
      - At full rate with spare stages in use the window runs out, and
@@ -84,7 +84,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - high
      - As O3 and O4. Upstream sends a doorbell before its descriptor, and
        disabling a slot releases its held descriptors.
-     - ``+test=slots`` (11 unrung slot-3 descriptors with 33 keys, rung slot-5
+     - ``+test=review_slots`` (8 unrung slot-3 descriptors, then rung slot-5
        traffic, then slot 3 disabled, slot 5 and then slot 3 released)
    * - L4
      - After a core reset the producer indices restart, so half of the index
@@ -94,7 +94,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - Every slot has a valid bit that either reset clears, a slot releases
        nothing before its first doorbell, and the host rings every active
        slot again.
-     - ``+test=resets`` (core reset with slot 3 at 0x9C50, then 0x9C60 held,
+     - ``+test=doorbell`` (core reset with slot 3 at 0x9C50, then 0x9C60 held,
        and a PCIe reset in each PCIe cycle of a record's crossing),
        ``test_core_reset_clears_slots_and_held_descriptors``
    * - L5
@@ -104,7 +104,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - high
      - A slot write waits until the slot holds nothing, and a global write
        waits until the block is idle.
-     - ``+test=config`` (slot-4 descriptors, PD write, more descriptors, with
+     - ``+test=review_slots`` (slot-4 descriptors, PD write, more descriptors, with
        and without a held doorbell), ``test_register_writes_in_stream_order``
    * - B1
      - Bank columns (105.6 um) over the window over the hold group (93.6 um)
@@ -153,7 +153,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - The hold write always happens at E1, in the bank not read at E1, so it
        precedes the earliest read.
      - assertion in the hold wrapper (no slot read before its write) in every
-       run, ``+test=conflicts`` with repeated keys
+       run, ``+test=review_fence`` with a merged key that is already ready
    * - C2
      - After a PCIe reset a slot's descriptors wait for a doorbell that does
        not come, and a write to that slot waited for it to empty, which
@@ -162,7 +162,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - A write that clears the enable bit never waits. It releases the slot's
        descriptors at once with ``S[120]`` set, and their window entries stay
        until their reads return.
-     - ``+test=slots`` (PCIe reset, then slot disabled while holding
+     - ``+test=review_slots`` (PCIe reset, then slot disabled while holding
        descriptors), ``test_disable_releases_unrung_slot``
    * - C3
      - The fence dropped at release, so the refetch could reach memory before
@@ -171,7 +171,7 @@ second. Bench runs are named by their ``+test`` plusarg.
      - high
      - The fence drops at the LOCAL_INV's transfer on ``dout_``, and the
        memory partner orders every later read behind the engine's update.
-     - ``+test=fences`` with a memory partner that changes the context at the
+     - ``+test=review_fence`` with a memory partner that changes the context at the
        transfer, ``test_local_invalidate_fences_own_slot``
    * - C4
      - No check covered the aged slow corner. A path of 1.120 ns cell delay
