@@ -513,6 +513,69 @@ module kpf_tb;
     bench.group_current = 0;
   endtask
 
+  // Next unused key at or above a start with a given bank and set
+  function automatic logic [23:0] key_in_set(inout logic [23:0] start, input int bank, input logic [6:0] set);
+    logic [23:0] key;
+    key = start;
+    while (bank_of(key) != 2'(bank) || set_of(key) != set)
+      key = key + 24'd1;
+    start = key + 24'd1;
+    bench.setup_key(key);
+    return key;
+  endfunction
+
+  // Two ways filled in each of two sets that differ in one set bit
+  task automatic check_set_pairs();
+    logic [23:0] start;
+    logic [23:0] keys [4];
+    logic [23:0] burst [48];
+    logic [23:0] starts [4];
+    logic [6:0] set;
+    int count;
+
+    // Burst of misses over every fetch tag, each key alone in its set
+    bench.note("48 misses in one burst on every bank fold, then the same keys again");
+    starts = '{24'h580000, 24'h590000, 24'h5A0000, 24'h5B0000};
+    for (int i = 0; i < 48; i++)
+      burst[i] = key_in_set(starts[(i / 4) % 4], i % 4, 7'(i * 2 + 1));
+    for (int i = 0; i < 48; i += 3)
+      put(bench.make_send((i / 3) % 8, 3, burst[i], burst[i + 1], burst[i + 2]));
+    drain(3000, "miss burst");
+    for (int i = 0; i < 48; i += 3)
+      put(bench.make_send((i / 3) % 8 + 8, 3, burst[(i + 5) % 48], burst[(i + 22) % 48], burst[(i + 40) % 48]));
+    drain(3000, "miss burst again");
+    for (int i = 0; i < 48; i++) begin
+      count = bench.request_count(1'b0, bench.context_address(bench.plan_key_base, burst[i]));
+      if (count != 1)
+        bench.fail($sformatf("key %h, alone in bank %0d set %h, was read %0d times", burst[i], bank_of(burst[i]), set_of(burst[i]), count));
+    end
+    start = 24'h5A0000;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int flip = 0; flip < 7; flip += 3) begin
+        set = 7'h35 ^ 7'(bank * 17);
+        set[flip] = 1'b0;
+        bench.note($sformatf("bank %0d: two keys in set %h and two in set %h", bank, set, set | (7'd1 << flip)));
+        keys[0] = key_in_set(start, bank, set);
+        keys[1] = key_in_set(start, bank, set);
+        keys[2] = key_in_set(start, bank, set | (7'd1 << flip));
+        keys[3] = key_in_set(start, bank, set | (7'd1 << flip));
+        put(bench.make_send(bank, 2, keys[0], keys[1], '0));
+        drain(2000, "set pair fill");
+        put(bench.make_send(bank, 2, keys[2], keys[3], '0));
+        drain(2000, "set pair fill");
+        put(bench.make_send(bank, 3, keys[1], keys[2], keys[0]));
+        put(bench.make_send(bank + 4, 1, keys[3], '0, '0));
+        drain(2000, "set pair hits");
+        for (int k = 0; k < 4; k++) begin
+          count = bench.request_count(1'b0, bench.context_address(bench.plan_key_base, keys[k]));
+          if (count != 1)
+            bench.fail($sformatf("key %h in bank %0d set %h was read %0d times with only two keys in its set",
+                                 keys[k], bank, set_of(keys[k]), count));
+        end
+      end
+    end
+  endtask
+
   task automatic test_hit_rate();
     int percent_all;
     int percent_one;
@@ -531,6 +594,7 @@ module kpf_tb;
     hit_window(-1, 1, percent_all, latency_all, peak_all, entries_all);
     bench.note("window on slot 0 alone");
     hit_window(0, 2, percent_one, latency_one, peak_one, entries_one);
+    check_set_pairs();
     $display("FIGURE hit_throughput_pct %0d", percent_all < percent_one ? percent_all : percent_one);
     $display("FIGURE hit_latency_cycles %0d", latency_all > latency_one ? latency_all : latency_one);
     $display("FIGURE hit_in_flight_peak %0d", peak_all > peak_one ? peak_all : peak_one);
@@ -774,6 +838,50 @@ module kpf_tb;
       bench.fail("a send behind a ninth LOCAL_INV passed it");
     ring(6, bench.wqe_next[6] + 16'h3000);
     drain(3000, "LOCAL_INV limit");
+
+    // Eight fences on two slots, the later slot released first
+    for (int round = 0; round < 2; round++) begin
+      logic [23:0] inv_keys [8];
+      int inv_slots [8];
+      int first_slot;
+      first_slot = round == 0 ? 6 : 5;
+      bench.note($sformatf("eight LOCAL_INVs alternating on slots 5 and 6, slot %0d released first", first_slot));
+      ring(5, bench.wqe_next[5]);
+      ring(6, bench.wqe_next[6]);
+      wait_doorbells();
+      for (int i = 0; i < 8; i++) begin
+        inv_keys[i] = bench.pool[i % 4][i / 4 + 10 + 2 * round];
+        inv_slots[i] = (i % 2 == round) ? 5 : 6;
+        if (i % 3 != 2)
+          bench.inv_change[inv_keys[i]].push_back(bench.new_context());
+        put(bench.make_inv(inv_slots[i], inv_keys[i]));
+      end
+      put(bench.make_send(7, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      for (int i = 0; i < 8; i++)
+        put(bench.make_send(inv_slots[i], 2, inv_keys[i], inv_keys[(i + 2) % 8], '0));
+      cycles(100);
+      if (bench.inv_pending != INV_LIMIT)
+        bench.fail($sformatf("%0d LOCAL_INVs held after eight on unrung slots", bench.inv_pending));
+      if (bench.pending[7].size() != 0)
+        bench.fail("a send behind eight LOCAL_INVs was held, so fewer than eight fence rows were free");
+      ring(first_slot, bench.wqe_next[first_slot] + 16'h3000);
+      cycles(80);
+      ring(11 - first_slot, bench.wqe_next[11 - first_slot] + 16'h3000);
+      drain(3000, "fences released out of order");
+    end
+
+    // Every fence row free again
+    bench.note("eight LOCAL_INVs on an unrung slot after the rows were released out of order, then a send on slot 7");
+    ring(6, bench.wqe_next[6]);
+    wait_doorbells();
+    for (int i = 0; i < 8; i++)
+      put(bench.make_inv(6, bench.pool[i % 4][i / 4 + 16]));
+    put(bench.make_send(7, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    cycles(300);
+    if (bench.pending[7].size() != 0 || bench.din_queue.size() != 0)
+      bench.fail("a send behind eight LOCAL_INVs was held, so fewer than eight fence rows were free");
+    ring(6, bench.wqe_next[6] + 16'h3000);
+    drain(3000, "fence rows free");
   endtask
 
   // Identifier of a released descriptor of a slot, counted back from the newest
@@ -977,6 +1085,32 @@ module kpf_tb;
       pulse_reset(1'b0, 1'b1, step % 3 == 2 ? 37.5 : 20.0);
       drain(2000, "PCIe reset in a crossing");
     end
+
+    // Producer indices with bit 10 clear on every slot, at and one past the WQE index
+    for (int s = 8; s < SLOTS; s++)
+      set_slot(s, 1'b1, PD_COMMON);
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] producer [SLOTS];
+      bench.note($sformatf("every slot at its WQE index, producer indices %s", i == 0 ? "0x1230 and up" : i == 1 ? "0x0000 and up"
+                     : i == 2 ? "0xFBFF and down" : "0x83F0 and up"));
+      for (int s = 0; s < SLOTS; s++) begin
+        producer[s] = i == 0 ? 16'h1230 + 16'(s) : i == 1 ? 16'(s) : i == 2 ? 16'hFBFF - 16'(s) : 16'h83F0 + 16'(s % 8);
+        bench.wqe_next[s] = producer[s];
+        ring(s, producer[s]);
+      end
+      wait_doorbells();
+      cycles(20);
+      for (int s = 0; s < SLOTS; s++)
+        put(bench.make_send(s, s % 4 == 0 ? 0 : 1, bench.pool[0][0], '0, '0));
+      wait_accepted(500);
+      cycles(150);
+      for (int s = 0; s < SLOTS; s++)
+        if (bench.pending[s].size() != 1)
+          bench.fail($sformatf("slot %0d released WQE %h at producer index %h", s, producer[s], producer[s]));
+      for (int s = 0; s < SLOTS; s++)
+        ring(s, producer[s] + 16'd1);
+      drain(1000, "producer index at the WQE index");
+    end
   endtask
 
   task automatic test_config();
@@ -1060,6 +1194,42 @@ module kpf_tb;
       throttle(32);
     end
     drain(20000, "slot writes");
+
+    // Context addresses whose sums carry through the index bits into the base
+    check_carries();
+  endtask
+
+  task automatic check_carries();
+    logic [63:0] bases [9];
+    logic [23:0] keys[$];
+    logic [23:0] low;
+    logic [23:0] key;
+    bases = '{64'h0000_0000_0FFF_FFF0, 64'h0000_0055_0007_FFF0, 64'h0000_0000_0008_0000, 64'h0000_0A00_F3C8_0010,
+              64'h0000_07FF_FFFF_FFF0, 64'h0000_03FF_FFFF_FFF0, 64'h0000_5BFF_EFFF_FF80, 64'h0000_3FFF_FFFF_FFF0,
+              64'h0000_1BFF_FFFF_FFF0};
+    foreach (bases[b]) begin
+      bench.note($sformatf("KEY_TABLE_BASE %h with key indices that carry through the index bits", bases[b]));
+      bench.plan_key_base = bases[b];
+      put(bench.make_write(REG_KEY_TABLE_BASE, bases[b]));
+      put(bench.make_flush());
+      low = bases[b][27:4];
+      keys.delete();
+      for (int m = 12; m < 24; m++) begin
+        key = 24'((25'd1 << m) - {1'b0, low & ((24'd1 << m) - 24'd1)});
+        keys.push_back(key);
+        keys.push_back(key - 24'd1);
+        keys.push_back(key ^ 24'(1 << bench.rnd(m)));
+        keys.push_back(24'd1 << m);
+        keys.push_back(24'((25'd1 << m) - 25'd1));
+      end
+      for (int i = 0; i < 15; i++)
+        keys.push_back(24'(bench.rnd64()));
+      foreach (keys[i])
+        bench.setup_key(keys[i]);
+      for (int i = 0; i + 2 < keys.size(); i += 3)
+        put(bench.make_send(bench.rnd(16), 3, keys[i], keys[i + 1], keys[i + 2]));
+      drain(10000, "carrying addresses");
+    end
   endtask
 
   // Background traffic that keeps din_valid high

@@ -81,6 +81,11 @@ package kpf_tb_pkg;
     return index[1:0] ^ index[9:8] ^ index[17:16];
   endfunction
 
+  // Context set of a key index
+  function automatic logic [6:0] set_of(input logic [23:0] index);
+    return index[8:2] ^ index[15:9] ^ {1'b0, index[23:18]};
+  endfunction
+
   // Status field of one SGE
   function automatic logic [39:0] sge_status(input logic [127:0] context_word, input logic [127:0] sge,
                                              input logic [15:0] pd);
