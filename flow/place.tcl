@@ -1,0 +1,59 @@
+# Placement of kpf_top
+source flow/setup.tcl
+source flow/checks.tcl
+set stage $::env(STAGE)
+file mkdir $build/reports
+
+# Report slack at the slow corner into a stage's report
+proc report_stage {name} {
+  global build
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS" $name \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+  report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $build/reports/${name}_setup.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/${name}_electrical.rpt
+  report_design_area
+}
+
+if {$stage eq "gpl"} {
+  read_db $build/2_pdn.odb
+} else {
+  read_db $build/3_gpl.odb
+}
+set_barred_cells
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+
+if {$stage eq "gpl"} {
+  # Buffer high-fanout nets by gain first
+  # Left to the placer's own repair rounds, these nets took four times as long
+  # to place and ended 100 ps worse.
+  repair_design -pre_placement
+
+  # Place timing-driven, then stitch the chains where the flops landed
+  global_placement -timing_driven -density 0.60
+  source flow/scan.tcl
+
+  # Buffer the ports and repair slew, capacitance and fanout
+  # Case analysis makes the test controls constants, which both commands pass
+  # over, so it is lifted while the scan enable, with a pin on every flop, is
+  # buffered.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  buffer_ports
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  check_macros
+  check_constrained
+  report_stage 3_gpl
+  write_db $build/3_gpl.odb
+} else {
+  # Legalize, repair setup at the slow corner, legalize again
+  detailed_placement
+  repair_timing -setup -skip_last_gasp
+  detailed_placement
+  check_placement -verbose
+  check_constrained
+  report_stage 3_place
+  write_db $build/3_place.odb
+}

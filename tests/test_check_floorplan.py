@@ -1,0 +1,32 @@
+"""Floorplan check on bad reports"""
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+CASES = ROOT / "tests" / "cases"
+
+
+def run_check(report):
+    return subprocess.run([sys.executable, str(CHECK), str(report)], capture_output=True, text=True)
+
+
+def test_descriptor_pins_on_wrong_edge_fail():
+    done = run_check(CASES / "floorplan_din_on_east.txt")
+    print(done.stdout)
+    assert done.returncode != 0
+    assert "din_ pins" in done.stdout
+
+
+def test_missing_scan_section_fails():
+    done = run_check(CASES / "floorplan_no_scan_section.txt")
+    print(done.stdout)
+    assert done.returncode != 0
+    assert "section [scan] missing" in done.stdout
+
+
+def test_missing_report_fails(tmp_path):
+    done = run_check(tmp_path / "absent.txt")
+    assert done.returncode != 0
