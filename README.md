@@ -1,0 +1,96 @@
+# Aflao-KPF
+
+Aflao-KPF is the transmit key-context prefetcher of an RDMA SmartNIC. It scans
+64-byte send descriptors ahead of the execution engine, resolves the local key
+of each of their three scatter-gather entries against a cache of 1,024 key
+contexts, fetches missing contexts from memory, and releases every descriptor
+in queue order with a 128-bit resolved sidecar. It is one flat block on ASAP7
+at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
+500 MHz PCIe-side clock.
+
+![Placed layout](runs/placement.png)
+
+The design is **not signed off**. It has reached global placement. Routing,
+the clock trees and the sign-off run of every check have not been done yet.
+
+## Targets and results
+
+The bench and mutant figures come from commit 81f9753, the synthesis and
+placement figures from the run recorded in `runs/r03_first_placement.rst`
+(RTL of commit 62df1ab). Each row names the run that made it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Hit throughput | at least 100 % | 100 % | `signoff run --only bench`, `+test=hit_rate` |
+| Hit latency | at most 13 cycles | 10 cycles | same |
+| Cells | about 50,000 (planned ceiling 100,000) | 126,623 logic cells | `make synth` |
+| Utilization at the floorplan | 48 % | 47.7 % (core 301.1 x 250.6 um) | `make floorplan` |
+| Aspect ratio | 1.2:1 | 1.2:1 | `make floorplan` |
+| Setup at SS, placed, aged | 0 ps slack | -657 ps (TNS -1,331 ns) | `make gpl` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `make mutants` |
+| Coverage (lines / branches) | 90 % / 90 % | 100 % / 99.6 % | `signoff run --only coverage` on commit 8259d19 |
+| Clock skew | 80 ps | not measured (no clock tree yet) | |
+| Transition (data / clock) | 75 ps / 45 ps | not measured after routing | |
+| Static IR drop | 2 % per rail | not measured | |
+| SLVT share | at most 35 % | 5.9 % after synthesis | `make synth` |
+
+## What is closed and what is open
+
+Closed:
+- The specification, the interface document, the design review table and the
+  Python reference model.
+- Murphi models of the message protocol and of the bank pipeline (`make model`,
+  outside CI).
+- RTL of every unit at full size, with all 14 macros.
+- The self-checking testbench: 12 runs pass on the RTL, and on the synthesized
+  netlist for the hit-rate run.
+- Constraints for the `func` and `shift` modes, and the flow through global
+  placement with scan stitching.
+
+Open (each also stands in `signoff/pending` where the sign-off command judges
+it):
+- Setup timing. Global placement misses by 657 ps at the aged slow corner.
+  `runs/r03_first_placement.rst` gives the four path groups and their cause.
+- Size. The block is 2.5 times the 50,000-cell estimate, above the planned
+  ceiling of 100,000 and below the size bar of 150,000. The release queues and
+  the window's context store take most of it.
+- Clock trees, routing, GDS, the sign-off run in both modes, and the own
+  checks on the final layout (trunk layers, clock slew at every clock pin,
+  aged setup, reserved M7 tracks).
+- RTL freeze.
+
+## Using the repository
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model tests, the sign-off command on the lock, the design
+description, the testbench and the mutants, the flow through global placement
+with scan stitching, `signoff run --early` on the placed database, and the
+floorplan and scan check. `make model` runs the Murphi models. `make clean`
+removes `build/`.
+
+The tools it needs are on the machine: `signoff` (the project's sign-off
+command), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with pytest,
+and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `make model` also
+needs the Debian package rumur.
+
+Note that the mutant check simulates the RTL as Yosys elaborates it. Verilator
+5.046 reads a partly out-of-range part-select from bit 0, so the two
+per-slot register writes in `scanner` and `db_ingress` are written at constant
+indices to keep such selects out of the elaborated netlist.
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | behavioural models of the four SRAM macros |
+| `tb/` | the self-checking testbench |
+| `model/` | the Python reference model and the Murphi models |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | the Tcl flow library, one script per stage |
+| `scripts/` | Python checks and helpers of the flow |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, design review, protocol models, floorplan |
+| `runs/` | run table, run records and pictures |
+| `tests/` | model tests and the inputs of own checks |
