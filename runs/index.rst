@@ -1,0 +1,45 @@
+Run table
+=========
+
+Each run that decided something has a record beside this table. Hold, DRC
+and overflow are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - r01 first synthesis (32 entries)
+     - 5f595b8
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 
+     - 21,274 um2 after the scan swap
+   * - r02 window size
+     - 8259d19
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r03 first global placement (27 entries)
+     - 62df1ab
+     - global placement
+     - -657 ps
+     - -1,331 ns
+     - not timed
+     - 0.193 at the last timing-driven step
+     - 
+     - 40,460 um2 (56 % of the core, with macros and buffers)
