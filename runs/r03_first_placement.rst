@@ -2,7 +2,10 @@ First global placement of the whole block
 =========================================
 
 ``make gpl`` ran on the RTL of commit 62df1ab (``KW_ENTRIES`` at 27) with the
-flow scripts of the commit that adds the flow library, on 8 threads. It
+flow scripts as they stood before they were committed, on 8 threads. Those
+scripts used the default ABC script of the flow's first version. The
+committed scripts map with ``flow/abc_speed.script`` instead, which gives
+136,386 logic cells and 21.5 % SLVT cells on the same RTL. It
 synthesized 126,623 logic cells (25,092 flops), sized the core to
 301.1 x 250.6 um at 47.7 % utilization, built the grid, placed with timing
 on, stitched 16 chains and repaired slew and fanout. Global placement took
@@ -50,8 +53,10 @@ stage. The failing endpoints fall into four groups (``report_checks`` and
 
 The chains come from synthesis. ABC maps for a 1,250 ps target with its own
 delay model, which leaves out the derates, the wires and the flop overheads,
-so it trades the prefix structures of the RTL for serial chains. A run with a
-600 ps target is the next step, together with RTL changes that move the
-bounds sum into P9 and precompute the pick masks.
+so it trades the prefix structures of the RTL for serial chains. The
+committed flow maps with a script that balances for depth. Its placed timing
+comes from the CI run of the commit that adds the flow library. RTL changes
+that move the bounds sum into P9 and precompute the pick masks are the next
+step.
 
 Not run: detailed placement, timing repair, and any hold analysis.
