@@ -15,16 +15,18 @@ the clock trees and the sign-off run of every check have not been done yet.
 
 ## Targets and results
 
-The bench and mutant figures come from commit 81f9753, the synthesis and
-placement figures from the run recorded in `runs/r03_first_placement.rst`
-(RTL of commit 62df1ab). Each row names the run that made it.
+The bench and mutant figures come from commit 81f9753. The synthesis and
+floorplan figures come from `make ci` on commit 2389e67, and the placed
+timing from the run recorded in `runs/r03_first_placement.rst` (RTL of commit
+62df1ab, with the earlier synthesis script). Each row names the run that made
+it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 100 % | 100 % | `signoff run --only bench`, `+test=hit_rate` |
 | Hit latency | at most 13 cycles | 10 cycles | same |
-| Cells | about 50,000 (planned ceiling 100,000) | 126,623 logic cells | `make synth` |
-| Utilization at the floorplan | 48 % | 47.7 % (core 301.1 x 250.6 um) | `make floorplan` |
+| Cells | about 50,000 (planned ceiling 100,000) | 136,386 logic cells | `make synth` |
+| Utilization at the floorplan | 48 % | 47.8 % (core 304.1 x 252.7 um) | `make floorplan` |
 | Aspect ratio | 1.2:1 | 1.2:1 | `make floorplan` |
 | Setup at SS, placed, aged | 0 ps slack | -657 ps (TNS -1,331 ns) | `make gpl` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `make mutants` |
@@ -32,7 +34,7 @@ placement figures from the run recorded in `runs/r03_first_placement.rst`
 | Clock skew | 80 ps | not measured (no clock tree yet) | |
 | Transition (data / clock) | 75 ps / 45 ps | not measured after routing | |
 | Static IR drop | 2 % per rail | not measured | |
-| SLVT share | at most 35 % | 5.9 % after synthesis | `make synth` |
+| SLVT share | at most 35 % | 21.5 % after synthesis | `make synth` |
 
 ## What is closed and what is open
 
@@ -51,7 +53,7 @@ Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
 - Setup timing. Global placement misses by 657 ps at the aged slow corner.
   `runs/r03_first_placement.rst` gives the four path groups and their cause.
-- Size. The block is 2.5 times the 50,000-cell estimate, above the planned
+- Size. The block is 2.7 times the 50,000-cell estimate, above the planned
   ceiling of 100,000 and below the size bar of 150,000. The release queues and
   the window's context store take most of it.
 - Clock trees, routing, GDS, the sign-off run in both modes, and the own
