@@ -43,3 +43,12 @@ and overflow are not measured before routing.
      - 0.193 at the last timing-driven step
      - 
      - 40,460 um2 (56 % of the core, with macros and buffers)
+   * - r04 global placement, depth-balancing script
+     - 2389e67
+     - global placement
+     - -70 ps
+     - -67 ns
+     - not timed
+     - 0.194 at the last timing-driven step
+     - 
+     - 41,257 um2 (54 % of the core, with macros and buffers)
