@@ -7,6 +7,7 @@ file mkdir $build/reports
 # Report slack at the slow corner into a stage's report
 proc report_stage {name} {
   global build
+  estimate_parasitics -placement
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at SS" $name \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
   report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
@@ -48,8 +49,9 @@ if {$stage eq "gpl"} {
   report_stage 3_gpl
   write_db $build/3_gpl.odb
 } else {
-  # Legalize, repair setup at the slow corner, legalize again
+  # Legalize, repair setup with placement parasitics, legalize again
   detailed_placement
+  estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp
   detailed_placement
   check_placement -verbose

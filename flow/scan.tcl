@@ -1,5 +1,4 @@
 # Scan chains of kpf_top
-# Sourced after global placement: chains follow the cells' places.
 
 set block [ord::get_db_block]
 source flow/query.tcl
@@ -20,6 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # Split each clock's flops into strips by x, one strip a chain
+# This runs after global placement, so the chains follow the cells' places.
 proc x_of {inst} {
   return [lindex [$inst getLocation] 0]
 }

@@ -46,9 +46,18 @@ and overflow are not measured before routing.
    * - r04 global placement, depth-balancing script
      - 2389e67
      - global placement
-     - -70 ps
-     - -67 ns
+     - -70 ps reported without wires, -148.5 ps with placement parasitics
+     - -67 ns without wires, -187.5 ns with them
      - not timed
      - 0.194 at the last timing-driven step
      - 
      - 41,257 um2 (54 % of the core, with macros and buffers)
+   * - r05 detailed placement and repair (doc/floorplan.rst)
+     - 2389e67 RTL
+     - detailed placement
+     - -8.6 ps
+     - -0.02 ns
+     - not timed
+     - 
+     - 
+     - 53.7 % of the core

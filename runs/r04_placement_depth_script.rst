@@ -44,6 +44,13 @@ the front registers of the release queues (``front1_data``), 8 ps beyond the
 62 ps that the plan allows at this stage. The other groups of the first run
 no longer lead.
 
+The slack in this run was reported before ``estimate_parasitics``, so it
+leaves out the wires and is optimistic. With placement parasitics the same
+stage gives -148.5 ps (TNS -187.5 ns), and ``make place`` (detailed
+placement and ``repair_timing``) gives -8.6 ps (TNS -0.02 ns). Those figures
+and the stage times are in the Aflao-KPF floorplan document, section
+Results.
+
 Global placement took about 50 minutes here, against 25 in the first run,
 because the machine was shared with a second placement and the design holds
 more cells. Not run: detailed placement, timing repair after legalization,

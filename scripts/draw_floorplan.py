@@ -1,10 +1,10 @@
-# Floorplan picture, drawn by KLayout in batch from the shapes that
-# flow/draw_floorplan.tcl takes from the placed database
-# Run as: klayout -b -rd shapes=FILE -rd out=PNG -r scripts/draw_floorplan.py
+"""Floorplan picture in KLayout."""
 import sys
 
 import pya
 
+# Read the shapes that flow/draw_floorplan.tcl took from the placed database
+# (klayout -b -rd shapes=FILE -rd out=PNG -r scripts/draw_floorplan.py)
 shapes = globals().get("shapes")
 out = globals().get("out")
 if not shapes or not out:

@@ -1,0 +1,355 @@
+Aflao-KPF floorplan
+===================
+
+Aflao-KPF is placed as one flat block on ASAP7. The core is a rectangle of
+1.2:1 whose area is set so that the standard cells, taps and 14 macros fill
+48% of it. The macros stand in three groups that follow the data flow of the
+Aflao-KPF specification, section Floorplan: four context bank columns in the
+north, the two translation macros in the north-east under the fetch pins, and
+the hold group in the south-east beside the output pins. The scripts in
+``flow/`` find every macro, pin, row segment and flop by query, so the same
+scripts size and place the block whenever the netlist changes.
+
+The figures below come from the runs of ``make gpl`` and ``make place`` on
+the RTL with ``KW_ENTRIES`` at 27 (136,386 logic cells, 25,083 scan flops).
+Coordinates are in um from the lower-left corner of the die.
+
+.. image:: ../runs/floorplan.png
+   :width: 600
+
+Outline
+-------
+
+The floorplan stage reads the synthesized netlist, swaps every ``DFFHQN`` flop
+for its scan twin ``SDFH`` and then sums the areas that the core must hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells after the scan swap
+     - 22,011
+   * - macros
+     - 14,691
+   * - taps and end caps (estimated)
+     - 273
+   * - core at 48%
+     - 77,031
+
+The taps are estimated before they exist. Every row segment ends in two end
+caps, the planned macro columns cut about 2,400 rows, and the kit's tap
+distance of 25 um gives one tap for every 100 um of row. The height is
+``sqrt(area / 1.2)`` rounded to a multiple of 2.16 um (8 rows, and a multiple
+of the M4 track pitch, so that macro pins land on tracks), and the width is
+``sqrt(1.2 * area)`` rounded to 0.432 um. A margin of 2.16 um separates the
+core from the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 308.448 x 257.040 um
+   * - core
+     - 304.128 x 252.720 um, from (2.160, 2.160)
+   * - rows
+     - 936, cut by the macros into segments
+   * - taps and end caps placed
+     - 3,685 and 6,426 (295 um2)
+   * - utilization at the floorplan
+     - 48.1%
+   * - utilization after global placement and repair
+     - 53.7%
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Content
+   * - west strip
+     - 2.16 to 14.16
+     - whole height
+     - input skid buffer, decode and registers, beside the ``din_`` pins
+   * - context bank columns
+     - 26.16 to 129.04
+     - 149.28 to 254.88
+     - four columns, each a tag macro (21.6 um) above a data macro (84 um),
+       pins west, 28.72 um apart
+   * - window
+     - 14.16 to 129.04
+     - 2.16 to 147.28
+     - crossbar, key window and fence table, directly below the banks
+   * - translation macros
+     - 141.04 to 186.48
+     - 212.88 to 254.88
+     - two columns, pins west, under the ``fch_`` pins
+   * - hold group
+     - 215.79 to 282.29
+     - 2.16 to 95.76
+     - bank 0 (x 215.79 to 249.04, R0, pins west) and bank 1 (x 249.04 to
+       282.29, mirrored, pins east), back to back, two macros high
+   * - east strip
+     - 282.29 to 306.29
+     - whole height
+     - release, sidecar and output register, beside the ``dout_`` pins
+
+The bank columns sit flush with the north core edge and the hold group flush
+with the south core edge. Every other macro edge is at least 14 um from the
+core edge, so no row shorter than that is left for taps to miss. The bank
+columns and the hold group share no x range, so the window keeps the full
+height below the banks. The script stops when the outline cannot hold this
+plan: the hold group's west channel must clear the bank columns, and the
+translation macros must clear the east keep-off.
+
+Channels and keep-outs
+----------------------
+
+Each macro has its pins on M4 along one edge, and that edge faces a channel
+that holds its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Pin edge
+     - Channel (um)
+     - Required (um)
+   * - bank 0 tag and data
+     - west
+     - 24 (to the core edge)
+     - 10
+   * - banks 1 to 3 tag and data
+     - west
+     - 12
+     - 10
+   * - translation
+     - west
+     - 12
+     - 10
+   * - hold bank 0
+     - west
+     - 22 planned, open to the window
+     - 20
+   * - hold bank 1
+     - east
+     - 24 (to the core edge)
+     - 20
+
+Every macro has a halo of 2 um on each side, and the tap insertion cuts the
+rows 2 um short of every macro, so no cell sits in a halo.
+
+Pins
+----
+
+Pins are placed evenly along their range, snapped to the layer's tracks, in
+bit order within each bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Range (um)
+   * - ``din_valid``, ``din_data``, ``din_ready``
+     - 514
+     - west
+     - M4
+     - y 6.16 to 250.88
+   * - ``dout_valid``, ``dout_data``, ``dout_ready``
+     - 642
+     - east
+     - M4
+     - y 6.16 to 250.88
+   * - ``fch_req_*``, ``fch_rsp_*``
+     - 356
+     - north
+     - M5
+     - x 129.04 to 302.29, over the translation macros and fetch unit
+   * - ``db_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 106
+     - south
+     - M5
+     - x 6.16 to 193.79, doorbell pins first, then the clocks and resets,
+       then each chain's ``scan_in`` beside its ``scan_out``
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. A third of the M7 tracks is
+kept for routes of the level above by routing blockages: 32 tracks (2.048 um)
+in every 96 (6.144 um) across the whole die, 50 stripes in all. Each stripe
+is centred between two M5 strap pairs, so that no stacked via of the grid
+lands in it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Placement
+   * - M1, M2
+     - rails on every row edge
+     - 0.018
+     - 0.54 per net
+     - follow the rows
+   * - M5
+     - VDD and VSS straps, 0.072 um apart
+     - 0.12
+     - 6.144 per pair
+     - first pair 1.0 um from the core edge, crossing the macros
+   * - M8
+     - VDD and VSS straps
+     - 1.6
+     - 10.8 per pair
+     - each centred on a rail of its own net, VSS 11 rails above VDD
+   * - M9
+     - VDD and VSS straps, block supply pins
+     - 1.6
+     - 10.8 per pair
+     - 3.8 um apart, first pair 2.0 um from the core edge
+
+M2 rails stack to the M5 straps, the M5 straps stack to M8 through M6 and M7,
+and M8 connects to M9. The via pitches keep the cuts apart as the DRC deck
+asks: 0.078 um on the M5 to M8 stack (46 nm between V5, V6 and V7 cuts) and
+0.114 um between M8 and M9 (74 nm between V8 cuts). VSS is placed 11 rails
+above VDD because two 1.6 um straps on M8 need 1 um between them.
+
+Where the M5 straps cross a macro, vias join them to its M4 supply pins. The
+grid script then lists every row segment that the macros leave, checks that
+each holds a whole VDD and VSS pair, and adds a strap pair at its centre
+where it does not. With the channels above, the 11 distinct segment spans are
+all covered by the regular pitch, so no pair was added. ``check_power_grid``
+on VDD and VSS ends the stage and stops the flow on any unconnected shape or
+pin.
+
+Scan chains
+-----------
+
+Synthesis maps every flop to ``DFFHQN``, and the floorplan stage swaps each
+for the ``SDFH`` of the same drive (``SDFHx1`` has only ``QN``, so the chains
+invert). After global placement the flops are grouped by the clock that
+reaches them, split into vertical strips by x with equal counts, and ordered
+up the west half and down the east half of each strip, so that both ends of a
+chain come back to the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - ``scan_in[0]`` to ``scan_in[13]``
+     - ``core_clk``
+     - 1,766 or 1,767
+   * - ``scan_in[14]``, ``scan_in[15]``
+     - ``pcie_clk``
+     - 178 and 179
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and the script removes
+the tie cells that held the scan outputs low. A flop within three gates of a
+register on the other clock is the first stage of a synchronizer, and the
+script moves such a flop away from the end of its chain. The 9 flops with an
+asynchronous reset (reset synchronizers and ready flags) have no scan twin
+and stay off the chains.
+
+Flow and checks
+---------------
+
+Run the stages with make. Each stage is redone only when the content of its
+inputs changes: a stamp file beside its database holds a SHA-256 of every
+input file and of the settings that change its result, such as the thread
+count (``NUM_CORES``, 8 by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes, in ``build/flow``
+     - Stops on
+   * - ``synth``
+     - ``synth.v``, ``synth_cells.txt``
+     - a cell outside the kit
+   * - ``floorplan``
+     - ``1_floorplan.odb``
+     - a constraint that names nothing, an illegal macro, a plan that does
+       not fit
+   * - ``pdn``
+     - ``2_pdn.odb``
+     - an unconnected supply shape or pin
+   * - ``gpl``
+     - ``3_gpl.odb``, ``reports/3_gpl_*.rpt``
+     - an unconstrained endpoint, an illegal macro
+   * - ``place``
+     - ``3_place.odb``, ``reports/3_place_*.rpt``
+     - a placement violation, an unconstrained endpoint
+   * - ``check-floorplan``
+     - ``floorplan_report.txt``
+     - any miss of the targets on this page, a missing section or an
+       unparsed line in the report
+   * - ``early``
+     - ``build/signoff-early``
+     - the sign-off command's constraint and tap checks
+   * - ``picture``
+     - ``runs/floorplan.png``
+     -
+
+``make check-floorplan-cases`` runs the check on the bad reports in
+``tests/cases``, each of which must fail.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time on 8 threads (min)
+     - Setup WNS at SS (ps)
+     - Setup TNS at SS (ns)
+   * - ``synth``
+     - 5
+     -
+     -
+   * - ``floorplan``
+     - 0.4
+     -
+     -
+   * - ``pdn``
+     - 3.3
+     -
+     -
+   * - ``gpl``
+     - 52
+     - -148.5
+     - -187.5
+   * - ``place``
+     - 11
+     - -8.6
+     - -0.02
+   * - ``early``
+     - 13
+     -
+     -
+
+Timing-driven global placement takes most of the time, in the placer's own
+rounds of slew and fanout repair, and other jobs shared the machine during
+these runs. Slack is taken at the slow corner with placement parasitics,
+ideal clocks, OCV, the aging derate and 38 ps of uncertainty. The figures are
+estimates, because the macros have only typical views (derated by 10%) and
+the clock tree is not built. Hold, the clock tree and routing were not part
+of these runs.
