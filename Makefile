@@ -51,8 +51,12 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha $(UNZIPPED_LIBS)
 	$(PYTHON) scripts/synth_report.py $(FLOW_DIR)/synth_stat.json $(FLOW_DIR)/synth_cells.txt
 
 # Floorplan, scan flop swap, macros, pins and taps
+# MACRO_STACK_GAP is the space between stacked macros in um.
+MACRO_STACK_GAP ?= 0.54
+export MACRO_STACK_GAP
+
 $(FLOW_DIR)/floorplan.sha: $(FLOW_DIR)/synth.v FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/floorplan.tcl flow/checks.tcl $(FUNC_SDC)
+	@$(STAMP) $@ $< $(SETUP) flow/floorplan.tcl flow/checks.tcl $(FUNC_SDC) -- stack_gap=$(MACRO_STACK_GAP)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	$(RUN_OPENROAD) -log $(LOGS)/1_floorplan.log flow/floorplan.tcl

@@ -168,7 +168,11 @@ set data_height [micron [lindex $datas 0] Height]
 # Stacked macros stand two rows apart. Abutted, the router left the wire of
 # the pin nearest the shared edge too close to the other macro's obstruction
 # (M4 spacing, six violations at every bank and two hold macros).
+# MACRO_STACK_GAP (um) overrides it; 0 abuts them as the first layouts did.
 set stack_gap 0.54
+if {[info exists ::env(MACRO_STACK_GAP)]} {
+  set stack_gap $::env(MACRO_STACK_GAP)
+}
 set x [expr {$west_strip + $bank_channel}]
 foreach bank $banks {
   lassign $bank tag data
