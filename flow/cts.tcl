@@ -29,12 +29,24 @@ foreach inst [$block getInsts] {
 }
 
 # Build one tree for each clock
+# Settings judged on the frozen RTL's placement at SS with placement
+# parasitics, before hold repair (runs record r10):
+# - Obstruction-aware buffering moved branch buffers whose branch point fell
+#   on the macro banks out to the banks' south-west corner, up to 120 um
+#   from their leaf buffers in the bank channels (441 ps transition at a
+#   leaf buffer input). Without it the legalizer keeps them in the channels.
+# - The clock gates hang on a tree of their own, clustered four a leaf; at
+#   the default 176 um diameter their leaf nets crossed the block.
+# - Leaf clusters of 12 registers within 30 um, down from 16 within 40 um,
+#   which the gated trees of the output stage broke (leaf nets of 200 um).
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
+  -macro_clustering_max_diameter 50 \
+  -no_obstruction_aware \
   -apply_ndr none
 write_db $build/4_cts_tree.odb
 
@@ -104,7 +116,10 @@ proc nearest {insts x y} {
 # their buffer from the net that feeds the nearest leaf buffer, which is the
 # leaf level. Hold macros take it one level higher, which clocks them early
 # and cuts hold buffers on their inputs.
+# The macro buffer is a BUFx12: a BUFx4 beside the pin gave 85 ps at SS
+# into the macro clock pin's load.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_taps 0
 foreach entry $macro_clocks {
   lassign $entry inst root_net
@@ -120,7 +135,7 @@ foreach entry $macro_clocks {
       set tap_net [[[$upper_driver getInst] findITerm A] getNet]
     }
   }
-  set tap [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_taps]
+  set tap [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_taps]
   set macro_net [odb::dbNet_create $block clknet_macro_$macro_taps]
   $macro_net setSigType CLOCK
   [$tap findITerm A] connect $tap_net
@@ -207,6 +222,33 @@ dict for {leaf_name pins} $early_groups {
   incr early_pins [llength $pins]
 }
 puts "cts: $early_pins registers clocked early through $early_taps buffers, $early_stages stages ahead"
+
+# Buffer clock wires longer than 40 um
+# The taps add wire to the nets they hang on, and some branches of the tree
+# still span more than a BUFx12 drives within 45 ps at SS. The resizer picks
+# SLVT buffers for speed; they are swapped to their LVT twins, the threshold
+# voltage of the rest of the tree.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_clock_nets -max_wire_length 40
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $name]]
+    if {$twin eq "NULL"} {
+      error "cts: no LVT twin of $name for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "cts: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers on long clock wires, $swapped swapped to LVT"
 global_connect
 detailed_placement
 
