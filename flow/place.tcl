@@ -39,8 +39,13 @@ if {$stage eq "gpl"} {
   # Case analysis makes the test controls constants, which both commands pass
   # over, so it is lifted while the scan enable, with a pin on every flop, is
   # buffered.
+  # The placer's timing-driven rounds leave their own parasitics behind:
+  # without a fresh estimate here, repair_design found 51 slew violations
+  # and the report after it 3,980; with one it found and repaired 1,592
+  # nets, and none was left (frozen RTL, runs record r10).
   unset_case_analysis [get_ports {scan_en test_mode}]
   buffer_ports
+  estimate_parasitics -placement
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -49,9 +54,11 @@ if {$stage eq "gpl"} {
   report_stage 3_gpl
   write_db $build/3_gpl.odb
 } else {
-  # Legalize, repair setup with placement parasitics, legalize again
+  # Legalize, repair what legalization broke, repair setup with placement
+  # parasitics, legalize again
   detailed_placement
   estimate_parasitics -placement
+  repair_design
   repair_timing -setup -skip_last_gasp
   detailed_placement
   check_placement -verbose
