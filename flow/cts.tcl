@@ -39,6 +39,19 @@ foreach inst [$block getInsts] {
 #   the default 176 um diameter their leaf nets crossed the block.
 # - Leaf clusters of 12 registers within 30 um, down from 16 within 40 um,
 #   which the gated trees of the output stage broke (leaf nets of 200 um).
+# - Long wires are buffered by the tree builder itself, ahead of its
+#   balancing. Buffering them after the tree (repair_clock_nets at 40 um)
+#   took the transition misses from 316 pins to 76, but the unbalanced
+#   wire buffers widened the register arrival spread from 59.1 to 112.2 ps
+#   (1st to 99th percentile), and skew costs setup directly: on one worst
+#   path the launch clock came 107 ps after the capture clock, 61 ps of it
+#   in two such wire buffers.
+# The resizer picks SLVT buffers for long wires; they are swapped to their
+# LVT twins, the threshold voltage of the rest of the tree.
+set before_tree [dict create]
+foreach inst [$block getInsts] {
+  dict set before_tree [$inst getName] 1
+}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -47,6 +60,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -macro_clustering_max_diameter 50 \
   -no_obstruction_aware \
+  -repair_clock_nets \
   -apply_ndr none
 write_db $build/4_cts_tree.odb
 
@@ -223,19 +237,10 @@ dict for {leaf_name pins} $early_groups {
 }
 puts "cts: $early_pins registers clocked early through $early_taps buffers, $early_stages stages ahead"
 
-# Buffer clock wires longer than 40 um
-# The taps add wire to the nets they hang on, and some branches of the tree
-# still span more than a BUFx12 drives within 45 ps at SS. The resizer picks
-# SLVT buffers for speed; they are swapped to their LVT twins, the threshold
-# voltage of the rest of the tree.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_clock_nets -max_wire_length 40
+# Keep the tree on LVT
 set swapped 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before_tree [$inst getName]]} {
     continue
   }
   set name [[$inst getMaster] getName]
@@ -248,7 +253,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "cts: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers on long clock wires, $swapped swapped to LVT"
+puts "cts: [expr {[llength [$block getInsts]] - [dict size $before_tree]}] cells added by the tree stage so far, $swapped swapped from SLVT to LVT"
 global_connect
 detailed_placement
 
