@@ -39,15 +39,16 @@ foreach inst [$block getInsts] {
 #   the default 176 um diameter their leaf nets crossed the block.
 # - Leaf clusters of 12 registers within 30 um, down from 16 within 40 um,
 #   which the gated trees of the output stage broke (leaf nets of 200 um).
-# - Long wires are buffered by the tree builder itself, ahead of its
-#   balancing. Buffering them after the tree (repair_clock_nets at 40 um)
-#   took the transition misses from 316 pins to 76, but the unbalanced
-#   wire buffers widened the register arrival spread from 59.1 to 112.2 ps
-#   (1st to 99th percentile), and skew costs setup directly: on one worst
-#   path the launch clock came 107 ps after the capture clock, 61 ps of it
-#   in two such wire buffers.
-# The resizer picks SLVT buffers for long wires; they are swapped to their
-# LVT twins, the threshold voltage of the rest of the tree.
+# - Clock wires longer than 40 um are buffered after the tree and its taps
+#   (below). The tree builder's own long-wire repair, ahead of its
+#   balancing, gave a narrower register arrival spread (59.1 against
+#   132.6 ps from the 1st to the 99th percentile) and hold WNS -56.9 against
+#   -97.7 ps after the stage's hold repair, but setup WNS -86.4 against
+#   -77.8 ps and TNS -135.9 against -57.8 ns, and 316 pins over 45 ps
+#   against 80. Setup is the harder miss to repair, so the wires are
+#   buffered afterwards.
+# The resizer picks SLVT cells for wire buffers and dummy loads; they are
+# swapped to their LVT twins, the threshold voltage of the rest of the tree.
 set before_tree [dict create]
 foreach inst [$block getInsts] {
   dict set before_tree [$inst getName] 1
@@ -60,7 +61,6 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -macro_clustering_max_diameter 50 \
   -no_obstruction_aware \
-  -repair_clock_nets \
   -apply_ndr none
 write_db $build/4_cts_tree.odb
 
@@ -237,7 +237,10 @@ dict for {leaf_name pins} $early_groups {
 }
 puts "cts: $early_pins registers clocked early through $early_taps buffers, $early_stages stages ahead"
 
-# Keep the tree on LVT
+# Buffer clock wires longer than 40 um, then keep the tree on LVT
+# The taps add wire to the nets they hang on, and some branches of the tree
+# span more than a BUFx12 drives within 45 ps at SS.
+repair_clock_nets -max_wire_length 40
 set swapped 0
 foreach inst [$block getInsts] {
   if {[dict exists $before_tree [$inst getName]]} {
