@@ -19,8 +19,9 @@ and a core of 303.696 x 252.720 um.
 Stacked macros stand 0.54 um (two rows) apart, so the data macro of each
 bank column sits that much lower, and the upper hold macro of each hold bank
 that much higher, than the table below gives. Abutted, the detailed router left six M4 spacing
-violations beside the pin nearest the shared edge (runs records r07 and r09).
-This gap has not been routed yet.
+violations beside the pin nearest the shared edge (runs records r07, r09 and
+r10). This gap has not been routed yet. ``MACRO_STACK_GAP`` sets it (in um);
+with 0 the floorplan stage rebuilds the abutted floorplan of r10.
 
 .. image:: ../runs/floorplan.png
    :width: 600

@@ -106,3 +106,21 @@ and overflow are not measured before routing.
      - 0
      -
      - 42,825 um2 at global route (56 % of the core)
+   * - r10 frozen RTL routed (runs/r10_frozen_rtl_routed.rst)
+     - e45d9f1, flow of 35724b7 with ``MACRO_STACK_GAP=0``
+     - final, sign-off run recorded
+     - -209.1 ps (extracted, flow and sign-off)
+     - -563 ns
+     - -141.8 ps at FF (-143.3 ps at SS)
+     - 0
+     - 6 router violations; sign-off DRC passes
+     - 42,825 um2 (56 % of the core)
+   * - r10 reworked clock tree (runs/r10_frozen_rtl_routed.rst)
+     - e45d9f1, tree of abcf549 on r10's placement
+     - tree stage
+     - -77.8 ps
+     - -58 ns
+     - -97.7 ps at FF
+     -
+     -
+     - 

@@ -10,45 +10,50 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been routed twice and the sign-off
-command has judged the routed layout, but setup, hold, data and clock
-transition, clock skew and the grid's DRC miss their limits. The RTL is
-frozen at commit e45d9f1. Its die is 308.016 x 257.040 um (core 303.696 x
-252.720 um at 47.7 % starting utilization), and it has been taken as far as
-global route. Later RTL changes need a reason from a report, a review or a
-failing test.
+The routed layout of runs record r10, metals M2 (blue), M3 (green), M4
+(red), M5 (yellow), M6 (magenta) and M7 (cyan).
+
+The design is **not signed off**. The frozen RTL (commit e45d9f1) has been
+routed once and judged by the sign-off command (runs record r10): 21 checks
+pass, among them gate-level simulation, equivalence, RTL match, LVS of pins
+and nets, the grid's DRC and the macros; setup, hold, data and clock
+transition, port register skew, the router's six M4 violations and static
+IR drop miss their limits. Its die is 308.016 x 257.040 um (core 303.696 x
+252.720 um; 48.1 % starting utilization with the macro gap). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Each row names the run that made it. The routed figures come from the second
-routed pass (runs record r09: RTL of commit 2389e67, tree stage of commit
-f278410, routing stages of commit 28ebc41) and the sign-off run on it
-(`runs/signoff.csv`). The frozen-RTL figures come from the flow of commit
-2c5670e (runs record r09). The bench and mutant figures come from commit
-6b25ef2.
+Each row names the run that made it. The routed figures come from the first
+routed layout of the frozen RTL (runs record r10: flow of commit 35724b7
+with `MACRO_STACK_GAP=0`, no ECO stage) and its sign-off run
+(`runs/signoff.csv`). The tree-stage figures of the reworked clock tree come
+from commit abcf549 on the same placement (r10). The bench and mutant
+figures come from commit 6b25ef2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate` |
+| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`; sign-off run r10 |
 | Hit latency | at most 13 cycles | 10 cycles | same |
-| Cells | about 50,000 (planned ceiling 100,000) | 135,634 logic cells (frozen RTL) | `make synth` |
-| Utilization at the floorplan | 48 % | 47.7 % (core 303.696 x 252.720 um) | `make floorplan`, frozen RTL |
+| Cells | about 50,000 (planned ceiling 100,000) | 135,634 logic cells (146,703 as sign-off counts them) | `make synth`, sign-off run r10 |
+| Utilization at the floorplan | 48 % | 48.1 % with the 0.54 um macro gap, 47.7 % abutted (core 303.696 x 252.720 um) | `make check-floorplan` (commit 19ca874), r09 |
 | Aspect ratio | 1.2:1 | 1.2:1 | same |
-| Setup at SS, placed, aged | 0 ps slack | +0.3 ps after detailed placement and repair (placement parasitics) | `make place`, frozen RTL, r09 |
-| Setup / hold after the tree | 0 ps | -97.9 ps / -58.4 ps (placement parasitics) | `make cts`, frozen RTL, r09 |
-| Setup / hold at global route | 0 ps | -198.9 ps / -142.7 ps (no repair) | `make grt GRT_REPAIR=0`, frozen RTL, r09 |
-| Setup / hold after routing, extracted | 0 ps | -284.3 ps at SS / -115.6 ps at FF, 6,779 setup endpoints | sign-off run on r09 |
-| Port register skew | 62.5 ps | 99.3 ps at SS | sign-off run on r09 |
-| Data transition | 75 ps | 9,460 pins over at SS, worst 767.5 ps | sign-off run on r09 |
-| Clock transition | 45 ps | 824 pins over at SS, worst 258.2 ps | `make check-clocks` on r09 |
-| Clock skew | 80 ps | 260.6 ps at SS | same |
-| Router violations | 0 | 6 (M4 spacing beside abutted macros) | `make route`, r07 and r09 |
-| DRC | clean | 530 M6.W.2 and 99 V7.M7.EN.1 at grid via stacks | sign-off run on r08 and r09 |
-| Static IR drop | 2 % per rail | 1.30 % on VDD, 1.56 % on VSS (ideal supplies on the M9 pins) | sign-off run on r09 |
-| SLVT share | at most 35 % | 0.80 % of cells after routing, 20.9 % after synthesis | `make check-layout` on r09, `make synth` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `make mutants` |
-| Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run on r09 |
-| Scan chains | 16, every chain shifts | 16 pass | `make scan-sim` on r09 |
+| Setup at SS, placed, aged | 0 ps slack | +0.3 ps after detailed placement and repair (placement parasitics) | `make place`, r09 |
+| Setup / hold after the tree | 0 ps | -77.8 ps / -97.7 ps (commit abcf549), -97.9 ps / -58.4 ps (tree of r10's layout) | tree stage, r10 |
+| Setup after routing, extracted, aged | 0 ps | -209.1 ps at SS, 6,665 endpoints, TNS -562.8 ns | sign-off run r10 |
+| Hold after routing | 0 ps | -143.3 ps at SS, -141.8 ps at FF (scan shift paths) | sign-off run r10 |
+| Port register skew | 62.5 ps | 84.7 ps at SS | sign-off run r10 |
+| Data transition | 75 ps | 8,422 pins over at SS, worst 618.0 ps | sign-off run r10 |
+| Clock transition | 45 ps | 718 pins over at SS, worst 378.7 ps (r10 layout); 80 pins, worst 66.2 ps with the reworked tree before hold repair | `make check-clocks` on r10; tree stage, r10 |
+| Clock skew | 80 ps | 282.2 ps at SS (r10 layout); 226.2 ps (132.6 ps from the 1st to the 99th percentile) with the reworked tree | same |
+| Router violations | 0 | 6 (M4 spacing beside abutted macros) | detailed route, r10 |
+| DRC | clean | pass | sign-off run r10 |
+| Static IR drop | 2 % per rail | 2.73 % on VDD, 3.11 % on VSS (ideal supplies on the M9 pins) | sign-off run r10 |
+| Power | no limit stated | 126.2 mW at TT | sign-off run r10 |
+| SLVT share | at most 35 % | 0.70 % of cells after routing, 20.9 % after synthesis | `make check-layout` on r10, `make synth` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | `make mutants`; sign-off run r10 |
+| Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
+| Scan chains | 16, every chain shifts | 16 pass | `make scan-sim` on r10 |
 
 ## What is closed and what is open
 
@@ -57,51 +62,53 @@ Closed:
   Python reference model, and Murphi models of the message protocol and of the
   bank pipeline (`make model`, outside CI).
 - RTL of every unit at full size, with all 14 macros, frozen at e45d9f1.
-- The self-checking testbench: 12 runs pass on the RTL, and on the final
-  netlist of the second routed layout (`gatesim`, runs record r09).
+- The self-checking testbench: 12 runs pass on the RTL and on the final
+  netlist of the frozen RTL's routed layout (`gatesim`, r10).
 - Constraints for the `func` and `shift` modes, and every flow stage from
   synthesis to GDS, with an ECO stage on the routed database.
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode, threshold voltages, trunk
   layers and channel straps, the four-state reset run, and the scan shift
   simulation.
-- Of the sign-off command's checks on the routed layout: size, structure,
-  equivalence, crossings, placement, grid, LVS (pins and nets only, since
-  the kit has no LVS deck), power, IR drop, macros, parasitics, corners,
-  SDC, constrained and exceptions pass (runs record r09). The kit has no
-  antenna rules.
+- Of the sign-off command's checks on the routed layout of the frozen RTL:
+  size, bench, design, structure, grid, coverage, equivalence, RTL match,
+  crossings, gate-level simulation, parasitics, corners, placement, LVS
+  (pins and nets only, since the kit has no LVS deck), mutants, DRC, power,
+  macros, exceptions, SDC and constrained pass (r10). The kit has no antenna
+  rules.
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
-- Setup and hold. The frozen RTL meets setup after placement, but the tree
-  costs about 100 ps and routing another 100 ps, and hold repair has only
-  been run after the tree. Setup repair after the tree, at global route and in
-  the ECO stage did not finish on this block within the time a stage is
-  given, so the ECO stage repairs transition and hold only.
-- Clock tree quality. Clock transition reaches 258 ps and register arrivals
-  spread over 260 ps. The leaf buffers of some parent nets are too many and
-  too far apart for the 45 ps limit.
-- Data transition and hold after routing. The routing stages run without
-  repair. On the second pass the ECO stage repaired 2,943 slew violations
-  and brought hold to +5.0 ps on its estimate, but its rerouting of 22,383
-  nets had not finished, so that result is not extracted or signed off
-  (runs record r09).
-- Grid DRC: the fix (four-row M5-M8 stacks) has been checked on the grid
-  alone, not yet on a routed layout.
+- Setup: -209.1 ps at SS after routing. The worst paths are deep logic
+  (about 25 levels from the scanner head into the queue rows, the sweep's
+  busy flag to the fill context) plus clock skew. Setup repair after the
+  tree ran 48 minutes for 27 ps and is not in the flow; the RTL is frozen,
+  so a pipeline change needs these reports as its reason.
+- Hold: -143.3 ps, mostly scan shift paths into registers that the tree
+  clocks late; the routing stages run without repair, and the ECO stage has
+  not been run on this layout.
+- Clock tree quality. The reworked tree (commits abcf549 and b6d2faa: no
+  obstruction-aware buffering, smaller clusters, long clock wires buffered
+  after the tree) cuts transition misses before hold repair from 817 pins
+  to 80 and setup TNS after the tree from -191.5 to -57.8 ns, but has not
+  been routed. Its register arrival spread is 226.2 ps (132.6 ps from the
+  1st to the 99th percentile): the gated registers of the output stage and
+  the sidecar arrive 70 to 90 ps late, and hold after the tree is -97.7 ps.
+- Data transition after routing: the placement of r10 predates the fix
+  that estimates parasitics before repair_design, which left no violation
+  on the same global placement; not yet routed.
+- Static IR drop over 2 % since the M5-M8 via stacks were cut to four rows
+  for the grid DRC; the cause is likely but not shown.
 - Six router violations beside abutted macros; the floorplan now separates
-  stacked macros by two rows, not yet routed.
+  stacked macros by 0.54 um (`MACRO_STACK_GAP`), not yet routed.
 - Trunk layers: the global router moves parts of trunk nets off M6 and M7
-  where those layers lack capacity (3,738 of 31,842 shapes).
-- 73 SLVT scan flops on the routed layouts, from a placement made before the
-  flow barred SLVT flops.
+  where those layers lack capacity (2,576 of 34,917 shapes on r10).
 - Size: 2.7 times the 50,000-cell estimate, above the planned ceiling of
   100,000 and below the size bar of 150,000.
 - Shift-mode timing in the own clock check: with `scan_en` at 1, OpenSTA
   gives the 11,186 registers behind clock gates no rising edge.
-- The recorded sign-off run (`runs/signoff.csv`) is of the second routed
-  layout, whose netlist predates the RTL freeze, so its `rtl` check fails.
 - Hand-off views (`make views`) have not been built.
-- CI takes about 75 minutes in a clean clone, against an aim of 20.
+- CI takes about 85 minutes in a clean clone, against an aim of 20.
 
 ## Using the repository
 
