@@ -124,3 +124,12 @@ and overflow are not measured before routing.
      -
      -
      - 
+   * - r11 committed flow to global route (runs/r11_committed_flow_grt.rst)
+     - e45d9f1, flow of b6d2faa
+     - global route
+     - -198.2 ps
+     - -670 ns
+     - -74.6 ps at FF
+     - 0
+     -
+     - 43,316 um2 at global route (56 % of the core)

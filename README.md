@@ -95,8 +95,9 @@ it):
   1st to the 99th percentile): the gated registers of the output stage and
   the sidecar arrive 70 to 90 ps late, and hold after the tree is -97.7 ps.
 - Data transition after routing: the placement of r10 predates the fix
-  that estimates parasitics before repair_design, which left no violation
-  on the same global placement; not yet routed.
+  that estimates parasitics before repair_design. With it the committed
+  flow has 4,476 violations at global route against 7,180 (runs record
+  r11, setup -198.2 ps, hold -74.6 ps, no overflow); not yet routed.
 - Static IR drop over 2 % since the M5-M8 via stacks were cut to four rows
   for the grid DRC; the cause is likely but not shown.
 - Six router violations beside abutted macros; the floorplan now separates
