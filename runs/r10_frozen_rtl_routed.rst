@@ -269,5 +269,6 @@ timing-driven rounds leave their own parasitics behind. With
 ``estimate_parasitics -placement`` ahead of it, ``repair_design`` on the
 same global placement repaired 1,592 nets (2,804 buffers, 402 resized
 cells, +0.6 % area, 401 s on 2 threads) and left none; setup WNS was
--141.5 ps against -137.8 ps. The flow now estimates first, and the detailed
+-141.5 ps against -137.8 ps. The flow now runs that second repair after
+the first, with the test controls held as in this trial, and the detailed
 placement stage repairs again after legalization.

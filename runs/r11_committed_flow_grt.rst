@@ -5,7 +5,11 @@ The frozen RTL (commit e45d9f1, the synthesis netlist of r10) went through
 the committed flow as far as global route, on 6 threads with
 ``GRT_REPAIR=0``: the floorplan with the 0.54 um gap between stacked macros
 (commit 35724b7), placement with ``repair_design`` after a fresh parasitic
-estimate (commit 19ca874), and the reworked clock tree of commit b6d2faa.
+estimate (commit 19ca874, where the estimate came before the only
+repair, with the test controls free; that repair took about 40 minutes),
+and the reworked clock tree of commit b6d2faa. The flow now repairs twice
+instead, the second time with the test controls held, as in r10's trial;
+that order has not been run through a whole stage.
 It has not been routed. ``make check-floorplan`` and ``signoff run --early``
 pass on its global placement.
 
