@@ -117,10 +117,11 @@ early: $(FLOW_DIR)/3_gpl.odb
 
 # Clock trees, hold repair and the macro clock taps
 $(FLOW_DIR)/cts.sha: $(FLOW_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/cts.tcl flow/scan_order.tcl flow/hold.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES)
+	@$(STAMP) $@ $< $(SETUP) flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/hold.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha
 	$(RUN_OPENROAD) -log $(LOGS)/4_cts.log flow/cts.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/4_cts_repair.log flow/cts_repair.tcl
 	$(RUN_OPENROAD) -log $(LOGS)/4_cts_shift.log flow/hold.tcl
 
 # Global routing and repair with routed wires
