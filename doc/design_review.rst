@@ -119,11 +119,16 @@ second. Bench runs are named by their ``+test`` plusarg.
      - Two hold macros facing one 10 um channel needed about 80% of its rows
        for hold buffers and the read mux.
      - high
-     - The hold columns stand back to back, each with its own channel of at
-       least 20 um, and the hold macros are clocked about 30 ps early.
-     - trial run through the clock tree and hold repair (channel density,
-       displacement, overflow, buffers per macro input, hold slack at the
-       macros)
+     - The four hold macros stand in one column and face the east strip
+       (24 um, at least 20 um), which holds the read select and the hold
+       buffers. The hold macros are clocked about 30 ps early. Up to r36 the
+       two banks stood back to back, each with a channel of at least 20 um,
+       and that plan was replaced because of the nets that crossed the group
+       (B6).
+     - trial run through the clock tree and hold repair on the back-to-back
+       plan (channel density, displacement, overflow, buffers per macro
+       input, hold slack at the macros), channel width of the floorplan check
+       in CI (20 um for the hold macros)
    * - B3
      - Window size against spare stages, as O3.
      - high
@@ -146,6 +151,23 @@ second. Bench runs are named by their ``+test`` plusarg.
        the repair's buffer cap is raised.
      - cell count and area after the swap at the first synthesis, utilization
        check in CI, trial hold repair without RSZ-0060
+   * - B6
+     - Found on the routed layout of r36, not in review. With the hold banks
+       back to back, the write data of bank 1 came from the west and the
+       read data of bank 0 went east to the read select, so about 1,000 nets
+       crossed the whole group (66 to 72 um) in a band about 40 um high, where
+       M6 is the only horizontal layer over the macros. They were routed over
+       200 to 290 um, and 1,268 of the 4,114 pins over the 75 ps transition
+       limit at SS on r36n lay on 688 of them.
+     - high
+     - The four hold macros stand in one column against the east strip, all
+       facing east, with the two macros of each half next to each other. Only
+       the write data crosses a macro, 33 um over its width, spread over the
+       189 um height of the column.
+     - hold rule of the floorplan check in CI, which must fail on the report
+       of the back-to-back group (``floorplan_bad_hold_back_to_back.txt``),
+       and the layout run r37 on the one-column plan, whose results have not
+       been judged yet
    * - C1
      - A key that merges with a ready entry skips P2 to P5, so its descriptor
        is ready at E2, picked at E3 and read at E4, while its hold write

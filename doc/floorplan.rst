@@ -6,9 +6,10 @@ Aflao-KPF is placed as one flat block on ASAP7. The core is a rectangle of
 48% of it. The macros stand in three groups that follow the data flow of the
 Aflao-KPF specification, section Floorplan: four context bank columns in the
 north, the two translation macros in the north-east under the fetch pins, and
-the hold group in the south-east beside the output pins. The scripts in
-``flow/`` find every macro, pin, row segment and flop by query, so the same
-scripts size and place the block whenever the netlist changes.
+the four hold macros in one column in the south-east, with their pins facing
+the output stage in the east strip. The scripts in ``flow/`` find every
+macro, pin, row segment and flop by query, so the same scripts size and place
+the block whenever the netlist changes.
 
 The figures below come from the runs of ``make gpl`` and ``make place`` on
 the RTL with ``KW_ENTRIES`` at 27 (136,386 logic cells, 25,083 scan flops).
@@ -17,14 +18,14 @@ Coordinates are in um from the lower-left corner of the die. The frozen RTL
 and a core of 303.696 x 252.720 um.
 
 Stacked macros stand 0.576 um (12 M4 tracks) apart, so the data macro of
-each bank column sits that much lower, and the upper hold macro of each hold
-bank that much higher, than the table below gives. Abutted, the detailed
-router left six M4 spacing violations beside the pin nearest the shared edge
-(runs records r07, r09 and r10). The gap must be a whole number of M4 tracks
-(0.048 um), since the macro pins lie on the M4 tracks only if the macro
-origin does. The earlier gap of two rows (0.54 um) left over 1,000 data macro
-pins off track, and the detailed router of r20 stopped on 22 of them
-(DRT-0255). ``MACRO_STACK_GAP`` sets the gap (in um). With 0 the floorplan
+each bank column sits that much lower, and each hold macro that much higher
+for every hold macro below it, than the table below gives. Abutted, the
+detailed router left six M4 spacing violations beside the pin nearest the
+shared edge (runs records r07, r09 and r10). The gap must be a whole number
+of M4 tracks (0.048 um), since the macro pins lie on the M4 tracks only if
+the macro origin does. The earlier gap of two rows (0.54 um) left over 1,000
+data macro pins off track, and the detailed router of r20 stopped on 22 of
+them (DRT-0255). ``MACRO_STACK_GAP`` sets the gap (in um). With 0 the floorplan
 stage rebuilds the abutted floorplan of r10.
 
 .. image:: ../runs/floorplan.png
@@ -104,22 +105,53 @@ Regions
      - 212.88 to 254.88
      - two columns, pins west, under the ``fch_`` pins
    * - hold group
-     - 215.79 to 282.29
-     - 2.16 to 95.76
-     - bank 0 (x 215.79 to 249.04, R0, pins west) and bank 1 (x 249.04 to
-       282.29, mirrored, pins east), back to back, two macros high
+     - 249.04 to 282.29
+     - 2.16 to 189.36
+     - four macros in one column, mirrored, pins east, stacked from the
+       south in the order bank 0 half 0, bank 1 half 0, bank 0 half 1 and
+       bank 1 half 1
    * - east strip
      - 282.29 to 306.29
      - whole height
-     - release, sidecar and output register, beside the ``dout_`` pins
+     - hold read select, release, sidecar and output register, beside the
+       ``dout_`` pins
 
-The bank columns sit flush with the north core edge and the hold group flush
-with the south core edge. Every other macro edge is at least 14 um from the
-core edge, so no row shorter than that is left for taps to miss. The bank
-columns and the hold group share no x range, so the window keeps the full
-height below the banks. The script stops when the outline cannot hold this
-plan. The hold group's west channel must clear the bank columns, and the
-translation macros must clear the east keep-off.
+The bank columns and the translation macros sit flush with the north core
+edge, and the hold column flush with the south core edge. Every other macro
+edge is at least 14 um from the core edge, so no row shorter than that is left
+for taps to miss. The bank columns and the hold column share no x range, so
+the window keeps the full height below the banks. On the frozen outline the
+east strip starts 0.432 um further west, and the hold column spans x 248.61 to
+281.86 and y 2.16 to 191.09 with its stacking gaps.
+
+All four hold macros are mirrored, so their pins face east into the east
+strip, which holds the read select and the output stage. Each half of a bank
+takes 256 bits of write data and gives 256 bits of read data. The two macros
+of one half share their write data nets, and their read words meet in the
+same bits of the read select, so they stand next to each other. The script
+pairs them by their shared ``wd_in`` nets. The read data then leaves each
+macro directly into the east strip, and only the write data crosses a macro,
+33 um over its width, spread over the 189 um height of the column.
+
+Up to r36, bank 0 (R0, pins west) and bank 1 (mirrored, pins east) stood back
+to back, two macros high, each with its own channel. The write data of bank 1
+came from the west and the read data of bank 0 went east to the read select,
+so about 1,000 nets crossed the whole group (66 to 72 um) in a band about
+40 um high. Only M5 to M7 pass over the macros, and M6 is the only horizontal
+layer there. These nets were routed over 200 to 290 um, and 1,268 of the
+4,114 pins over the 75 ps transition limit at SS on r36n lay on 688 of them
+(runs record r36). r37 is the first layout with the one-column plan.
+
+The script stops when the outline cannot hold this plan. A width of 22 um
+west of the hold column, where the south pins end, must clear the bank
+columns, the translation macros must clear the east keep-off, and the hold
+column must end at least 12 um below the north core edge. If the translation
+macros come within 22 um of the hold column in x, at least 12 um must also
+separate them in y. The floorplan check fails unless the four hold macros
+face east, stand in one column, are stacked, sit flush with the south core
+edge and lie in the east half. Its bad case
+``floorplan_bad_hold_back_to_back.txt`` is the report of a placed layout with
+the back-to-back group.
 
 Channels and keep-outs
 ----------------------
@@ -146,11 +178,7 @@ that holds its logic.
      - west
      - 12
      - 10
-   * - hold bank 0
-     - west
-     - 22 planned, open to the window
-     - 20
-   * - hold bank 1
+   * - hold, all four
      - east
      - 24 (to the core edge)
      - 20
@@ -192,7 +220,7 @@ bit order within each bus.
      - 104
      - south
      - M5
-     - x 6.16 to 193.79, doorbell pins first, then the clocks and resets,
+     - x 6.16 to 227.04, doorbell pins first, then the clocks and resets,
        then each chain's ``scan_in`` beside its ``scan_out``
 
 Routing layers

@@ -791,8 +791,9 @@ Aflao-KPF floorplan gives the final figures and the extent of each region.
    * - north-east
      - both translation macros and the fetch unit, under the ``fch_`` pins
    * - south-east
-     - the hold group, two columns of two hold macros (93.6 um tall) back to
-       back, bank 0 facing west and bank 1 facing east
+     - the hold group, four hold macros in one column (189 um tall) against
+       the east strip, all facing east, the two macros of each half next to
+       each other
    * - east strip
      - release, sidecar and output buffer, with the ``dout_`` pins on M4
        along the east edge
@@ -803,8 +804,10 @@ Aflao-KPF floorplan gives the final figures and the extent of each region.
 The bank columns and the hold group do not share an x range, because stacked
 they would leave too little height between them for the window. Every macro
 has its pins on M4 along one edge, and that edge faces its logic across a
-channel of at least 10 um for tag, data and translation macros. Each hold
-column has its own channel of at least 20 um, which holds the read mux and the
-hold buffers for the 1,042 signal pins of its two macros. Macros sit flush
-with the core edge or at least 14 um from it. Scripts find macros and pins by
-query.
+channel of at least 10 um for tag, data and translation macros. The four
+hold macros face east into the east strip, which must be at least 20 um wide,
+because it holds the read select and the hold buffers for the 2,084 signal
+pins of the four macros. Their read data leaves straight into the strip,
+and only the write data, which comes from the west, crosses a macro. Macros
+sit flush with the core edge or at least 14 um from it. Scripts find macros
+and pins by query.

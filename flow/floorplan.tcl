@@ -113,26 +113,28 @@ foreach tag $tags {
   set unpaired [lsearch -all -inline -not -exact $unpaired $best]
 }
 
-# Pair the hold macros of one bank by their shared address nets
-proc address_nets {inst} {
+# Pair the hold macros of one half by their shared write data nets
+# The same half of both banks takes the same write data, and its two read
+# words meet in the same bits of the read select.
+proc write_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
-    if {[string match addr_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend nets [[$iterm getNet] getName]
     }
   }
   return [lsort $nets]
 }
 set first_hold [lindex $holds 0]
-set hold_banks {}
+set hold_halves {}
 foreach other [lrange $holds 1 end] {
-  if {[address_nets $other] eq [address_nets $first_hold]} {
+  if {[write_nets $other] eq [write_nets $first_hold]} {
     set rest [lsearch -all -inline -not -exact [lrange $holds 1 end] $other]
-    set hold_banks [list [list $first_hold $other] $rest]
+    set hold_halves [list [list $first_hold $other] $rest]
   }
 }
-if {[llength $hold_banks] != 2} {
-  error "floorplan: hold macros do not pair by address"
+if {[llength $hold_halves] != 2} {
+  error "floorplan: hold macros do not pair by write data"
 }
 
 # Place a macro by its lower-left corner in core coordinates
@@ -185,19 +187,29 @@ foreach xlat $xlats {
 }
 set xlat_east [expr {$x - $xlat_channel}]
 
-# Hold group: south-east, bank 0 facing west and bank 1 facing east, back to back
+# Hold group: one column in the south-east, pins east into the east strip
+# The four macros stand one above the other against the east strip, the two
+# of each half next to each other, so that their read data leaves into the
+# strip that holds the read select and the output stage. Only the write data
+# crosses a macro, 33 um over its width, spread over the column's height.
+# With bank 0 facing west and bank 1 facing east back to back (up to r36),
+# the write data of bank 1 and the read data of bank 0 crossed the whole
+# group (66 um) in a band 40 um high, and 1,268 pins missed the 75 ps
+# transition limit on r36n (runs record r37).
 set east_strip 24.0
 set hold_channel 22.0
 set hold_width [micron [lindex $holds 0] Width]
 set hold_height [micron [lindex $holds 0] Height]
 set hold_east [expr {$core_width - $east_strip}]
-set hold_west [expr {$hold_east - 2 * $hold_width}]
-foreach pair $hold_banks x [list $hold_west [expr {$hold_west + $hold_width}]] orient {R0 MY} {
-  foreach inst $pair y [list 0.0 [expr {$hold_height + $stack_gap}]] {
-    place_fixed $inst $x $y $orient
+set hold_west [expr {$hold_east - $hold_width}]
+set y 0.0
+foreach pair $hold_halves {
+  foreach inst $pair {
+    place_fixed $inst $hold_west $y MY
+    set y [expr {$y + $hold_height + $stack_gap}]
   }
 }
-set hold_north [expr {2 * $hold_height + $stack_gap}]
+set hold_north [expr {$y - $stack_gap}]
 
 # Stop on a plan that the outline cannot hold
 if {$hold_west - $hold_channel < $banks_east} {
@@ -206,8 +218,11 @@ if {$hold_west - $hold_channel < $banks_east} {
 if {$xlat_east > $core_width - 14.0} {
   error "floorplan: translation macros pass the east keep-off"
 }
-if {$core_height - $xlat_height - $hold_north < $bank_channel} {
+if {$xlat_east + $hold_channel > $hold_west && $core_height - $xlat_height - $hold_north < $bank_channel} {
   error "floorplan: no channel between the translation and hold macros"
+}
+if {$core_height - $hold_north < $bank_channel} {
+  error "floorplan: hold column reaches the north edge"
 }
 puts [format "floorplan: bank columns x %.2f to %.2f, y %.2f to %.2f" \
   [expr {$west_strip + $bank_channel}] $banks_east $banks_south $core_height]

@@ -179,14 +179,16 @@ def check(report: Report, misses: list) -> list:
         banks_east = max(macro["box"][2] for macro in tags + datas)
         need(min(xlat["box"][0] for xlat in xlats) > banks_east, "translation macros are not east of the banks")
         need(min(hold["box"][0] for hold in holds) >= banks_east, "hold group shares an x range with the banks")
-        west_column = [hold for hold in holds if hold["pins"] == "west"]
-        east_column = [hold for hold in holds if hold["pins"] == "east"]
-        need(len(west_column) == 2 and len(east_column) == 2, "hold columns do not face west and east")
-        if len(west_column) == 2 and len(east_column) == 2:
-            need(all(abs(west["box"][2] - east["box"][0]) < 0.001 for west in west_column for east in east_column),
-                 "hold columns are not back to back")
-            need(min(hold["box"][1] for hold in holds) - core[1] < 0.001, "hold group is not flush with the south edge")
-            need(max(hold["box"][2] for hold in holds) > (core[0] + core[2]) / 2, "hold group is not in the east half")
+        # One column against the east strip, every pin edge facing east
+        need(len(holds) == 4 and all(hold["pins"] == "east" for hold in holds), "hold macros do not all face east")
+        if len(holds) == 4:
+            column = sorted(holds, key=lambda hold: hold["box"][1])
+            need(all(abs(hold["box"][0] - column[0]["box"][0]) < 0.001 for hold in column),
+                 "hold macros do not stand in one column")
+            need(all(-0.001 < upper["box"][1] - lower["box"][3] < STACK_GAP_UM + 0.001
+                     for lower, upper in zip(column, column[1:])), "hold macros are not stacked")
+            need(column[0]["box"][1] - core[1] < 0.001, "hold group is not flush with the south edge")
+            need(column[0]["box"][2] > (core[0] + core[2]) / 2, "hold group is not in the east half")
 
     # Pins by prefix
     pins = {}

@@ -30,3 +30,12 @@ def test_missing_scan_section_fails():
 def test_missing_report_fails(tmp_path):
     done = run_check(tmp_path / "absent.txt")
     assert done.returncode != 0
+
+
+def test_hold_group_back_to_back_fails():
+    # Floorplan report of the placed layout before the hold column (bank 0
+    # facing west and bank 1 facing east, back to back)
+    done = run_check(CASES / "floorplan_bad_hold_back_to_back.txt")
+    print(done.stdout)
+    assert done.returncode != 0
+    assert "hold macros do not all face east" in done.stdout
