@@ -142,12 +142,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 	STAGE=drt $(RUN_OPENROAD) -log $(LOGS)/5_route.log flow/route.tcl
 
 # Engineering change on the routed database
-ECO_SETUP_MOVES ?= 0
+ECO_SETUP_MOVES ?= 100
 ECO_REPAIR_DESIGN ?= 1
 export ECO_SETUP_MOVES ECO_REPAIR_DESIGN
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/checks.tcl flow/trunk_guides.tcl flow/trunks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN)
+	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
 	ECO_MODE=shift $(RUN_OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl

@@ -377,9 +377,10 @@ count (``NUM_CORES``, 8 by default).
      -
    * - ``eco``
      - ``5_eco_shift.odb`` (scan shift hold repair with the shift
-       constraints, not routed), then ``5_eco.odb`` (slew and hold repair
-       with extracted wires in ``func``, then a full global and detailed
-       route of the signal nets)
+       constraints, changed nets unrouted), then ``5_eco.odb`` (slew,
+       setup and hold repair with extracted wires in ``func``, then a global
+       and detailed route of the nets that either pass changed, with every
+       other wire kept)
      - a placement violation
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``

@@ -1,7 +1,6 @@
 # Engineering change on the routed kpf_top
 source flow/setup.tcl
 source flow/checks.tcl
-source flow/trunk_guides.tcl
 file mkdir $build/reports
 
 # Run one pass a mode
@@ -9,7 +8,7 @@ file mkdir $build/reports
 # the nets it changes. The func pass then repairs slew and hold in a session
 # of its own, since a second SDC read into one session adds to the first and
 # hid -84.6 ps of shift hold on an earlier tree stage (r13), and routes the
-# result again.
+# nets that either pass changed.
 set mode $::env(ECO_MODE)
 if {$mode eq "shift"} {
   set input $build/5_route.odb
@@ -20,6 +19,7 @@ if {$mode eq "shift"} {
 } else {
   error "eco: ECO_MODE must be shift or func, not $mode"
 }
+set shift_nets_file $build/5_eco_shift_nets.txt
 
 read_db $input
 set block [ord::get_db_block]
@@ -91,10 +91,11 @@ if {$repair_design_step} {
 }
 
 # Size for setup within a bounded effort, then repair hold
-# Setup is repaired by resizing and threshold swaps only, at most
-# ECO_SETUP_MOVES moves, and not at all by default: on the first pass even
-# a repair capped at 300 moves had not finished its first pass after 45
-# minutes. Hold repair keeps setup intact.
+# Setup is repaired by resizing and threshold swaps only, in at most
+# ECO_SETUP_MOVES iterations (100 in the Makefile, 0 skips it). With the
+# thousands of failing endpoints of r10 a repair capped at 300 had not
+# finished its first pass after 45 minutes, and on r36e one threshold swap
+# closed the last endpoint. Hold repair keeps setup intact.
 set setup_moves 0
 if {[info exists ::env(ECO_SETUP_MOVES)]} {
   set setup_moves $::env(ECO_SETUP_MOVES)
@@ -106,16 +107,22 @@ if {$setup_moves > 0 && $mode eq "func"} {
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
 # Legalize new and resized cells only
+# Cells swapped in threshold only keep their place and their wires.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      [string map {_75t_SL _75t_L} [dict get $masters $name]] eq
+      [string map {_75t_SL _75t_L} [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
+
+# Repair may put a wire buffer on a macro, up to 47 um from the nearest row
+# of the hold group, beyond the legalizer's default reach of 27 um (7 cells
+# of r36e's func pass were left unplaced). The reach is given in um.
+detailed_placement -max_displacement {60 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -124,11 +131,17 @@ foreach inst $locked {
 set touched [dict create]
 set added 0
 set resized 0
+set flavoured 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
     incr added
+  } elseif {[string map {_75t_SL _75t_L} [dict get $masters $name]] eq [string map {_75t_SL _75t_L} $master] &&
+            [dict get $masters $name] ne $master} {
+    # A threshold swap keeps the pins, so its wires stay
+    incr flavoured
+    continue
   } elseif {[dict get $masters $name] ne $master} {
     incr resized
   } else {
@@ -141,21 +154,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$mode eq "shift"} {
+  set shift_nets [open $shift_nets_file w]
+  puts $shift_nets [join [lsort [dict keys $touched]] "\n"]
+  close $shift_nets
+}
+
+# Mark the changed nets of both passes for the global router
+# Its incremental mode routes the nets whose pins change while it is open,
+# and reconnecting a pin is such a change. The mode is opened only after
+# the repairs, since the resizer then stops on mixed parasitics (EST-0104)
+# with the extracted wires of the other nets.
+if {$mode eq "func"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  set shift_nets [open $shift_nets_file]
+  foreach name [split [string trim [read $shift_nets]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of the shift pass is not in the database"
+    }
+    dict set touched $name $net
+  }
+  close $shift_nets
+  dict for {name net} $touched {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode pass, $added cells added, $resized resized, [dict size $touched] nets unrouted"
+puts "eco: $mode pass, $added cells added, $resized resized, $flavoured swapped in threshold, [dict size $touched] nets unrouted"
 
-# Route the whole layout again after the func pass
-# The global router cannot route only the changed nets of a database read
-# from disk: it keeps no routes of the detailed wires, and the incremental
-# end of r27's func pass ran in its maze router for over 30 minutes on 9,390
-# changed nets without finishing. Every signal wire is removed instead and
-# the layout is routed as in the routing stages.
+# Route the changed nets after the func pass
+# Only the unrouted nets get new guides, and every other net keeps the
+# guides of the routing stage, the trunks' among them. Until r36 the whole
+# layout was routed globally again, which took about 2.5 hours with the
+# trunk planning and undid most of the slew repair (3,977 pins over the
+# limit after the reroute of r32e against 2,443 nets repaired before it).
 if {$mode eq "func"} {
+  global_route -end_incremental \
+    -congestion_report_file $build/reports/5_eco_congestion.rpt
+
+  # Route every signal net again along its guides
+  # The routing stage saves its guides with the layout, so every net is
+  # routed again inside the guides it had, and the changed nets inside the
+  # guides just made. The
+  # detailed router did not keep the wires of a partly routed layout: on
+  # r36e, with the guides of the routed nets cleared or not, it reported 3.7
+  # million violations at 30 % of its first pass and was stopped at 45 GB.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
@@ -165,14 +220,6 @@ if {$mode eq "func"} {
       odb::dbWire_destroy $wire
     }
   }
-  # Plan the clock trunks apart on M6 and M7, as in the routing stage
-  write_db $build/5_eco_unrouted.odb
-  route_trunks_apart $build/5_eco_unrouted.odb $build/5_eco_trunk_guides.txt $build/logs/5_eco_trunks.log
-  file delete $build/5_eco_unrouted.odb
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
-    -congestion_report_file $build/reports/5_eco_congestion.rpt
-  apply_trunk_guides $build/5_eco_trunk_guides.txt
   detailed_route \
     -output_drc $build/reports/5_eco_drc.rpt \
     -verbose 1
