@@ -252,6 +252,51 @@ foreach iterm $leaves {
 }
 puts "cts: [llength $leaves] gate leaves on [dict size $branch_nets] last branches, $moved moved to a nearer branch"
 
+# Split the branch nets that drive many buffers
+# On r36n the 101 clock pins over 45 ps at SS hung on seven branch buffers
+# that drive 21 to 28 leaf buffers each, and r37's tree had ten branch nets
+# with 17 to 27 loads. A copy of the branch buffer beside it, on the same
+# input net, takes the loads on one side, so every leaf keeps its depth in
+# the tree. Copies placed at the centre of their half (r38) stretched the
+# shared input net, and the register arrival spread at the tree stage grew
+# from 102.3 to 143.9 ps.
+set branch_loads 16
+set branch_splits 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $branch_loads} {
+    continue
+  }
+  set halves [split_by_location $loads [expr {([llength $loads] + 1) / 2}]]
+  set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split"]
+  set net [odb::dbNet_create $block "[$output getName]_split"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm [lindex $halves 1] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  incr branch_splits
+}
+puts "cts: $branch_splits branch nets with more than $branch_loads loads split in two"
+detailed_placement
+
 # Find the leaf buffers of each clock
 # A leaf buffer drives a register or clock-gate clock pin directly.
 proc clock_pin_of_register {iterm} {
