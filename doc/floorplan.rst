@@ -367,7 +367,9 @@ count (``NUM_CORES``, 8 by default).
      - ``3_place.odb``, ``reports/3_place_*.rpt``
      - a placement violation, an unconstrained endpoint
    * - ``cts``
-     - ``4_cts.odb``, ``reports/4_cts_*.rpt``
+     - ``4_cts_order.odb`` (tree, clones and scan reorder), then in a session
+       of its own ``4_cts_func.odb`` (repair and func hold), then
+       ``4_cts.odb`` (shift hold), ``reports/4_cts_*.rpt``
      - a placement violation, an unconstrained endpoint
    * - ``grt``
      - ``5_grt.odb``, ``reports/5_grt_*.rpt``

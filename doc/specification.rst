@@ -511,8 +511,11 @@ unbuffered over an eighth of the block (r34). After the tree is legalized,
 each gate leaf is hung on the nearest last branch of the gate tree where
 that branch stands at least 10 um nearer than the branch that the builder
 gave it, because the builder's split can put a group of leaves on the
-farther branch. The builder buffers any clock wire longer than 40 um ahead
-of its balancing.
+farther branch. A branch net with more than 16 loads is then split in two by
+location, and a copy of its buffer, placed beside it on the same input net,
+drives one half, so that every leaf keeps its depth. On r36n the clock pins
+over 45 ps at SS hung on seven branch buffers with 21 to 28 loads each. The
+builder buffers any clock wire longer than 40 um ahead of its balancing.
 
 Two repairs follow the builder for clock nets that its estimate judged short
 enough. A buffer driving a net longer than 60 um (half perimeter) is upsized

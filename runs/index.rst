@@ -358,3 +358,31 @@ and overflow are not measured before routing.
      - 0
      -
      - 156,732 cells after synthesis; r36n spread 90.5 ps at SS, 4,114 slew pins, trunk wire off M6 and M7 329.1 um
+   * - r36e r36's routed database through the ECO stage that routes along the saved guides (runs/r37_hold_column.rst)
+     - 5a27c47, ECO stage of 5b1fc35
+     - ECO stage, final stage
+     - +4.3 ps after the ECO stage's repairs (extracted, before the route), -26.1 ps routed (flow's final report)
+     - -51.3 ps
+     - -2.3 ps (FF, func)
+     - 
+     - 0 router violations
+     - 464 slew pins at SS (4,114 on r36n); 1,744 cells added and 913 resized by the ECO stage; trunk wire off M6 and M7 319.9 um
+   * - r37 hold macros in one column facing the east strip (runs/r37_hold_column.rst)
+     - 5a27c47, floorplan of 83e92f6, tree stage of 3ac28e9
+     - global route
+     - -6.2 ps placed globally, +4.6 ps after detailed placement, -40.2 ps after the tree, -3.7 ps at global route
+     - 0, 0, -3.11 ns, -5.4 ps
+     - +4.6 ps after the tree (FF, func), +4.7 ps (shift); -4.3 ps at global route
+     - 0
+     -
+     - 3,030 slew pins at global route (3,477 on r36), 147 over 150 ps (650); 50.3 % at the floorplan
+   * - r38, r38b clock branch nets with more than 16 loads split (runs/r37_hold_column.rst)
+     - 5a27c47, r37's placement, tree stage of 9712dd6 (r38b)
+     - global route
+     - -40.2 ps after the tree (both), -2.3 ps at global route (r38), -8.3 ps at global route (r38b)
+     - 
+     - +4.8 ps (r38) and +4.5 ps (r38b) after the tree (FF, func)
+     - 0 (r38 and r38b)
+     -
+     - clock pins over 45 ps at the tree stage with placement parasitics 173 (r38) and 188 (r38b) against 288 (r37), spread 143.9 and 104.5 ps against 102.3 ps
+

@@ -10,72 +10,74 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of runs record r36n (RTL of commit 5a27c47, final stage
-without the ECO stage), drawn with the `layout-picture` target's script,
-metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6 (magenta) and M7
-(cyan).
+The routed layout of runs record r36e (RTL of commit 5a27c47, r36's routed
+database taken through the ECO stage of commit 5b1fc35), drawn with the
+`layout-picture` target's script, metals M2 (blue), M3 (green), M4 (red),
+M5 (yellow), M6 (magenta) and M7 (cyan).
 
-The design is **not signed off**. Four layouts have been routed in
-detail: the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
+The design is **not signed off**. Four layouts have been routed in detail:
+the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
 command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
-542f1ef (fetch grant of r28, r32) and the RTL of commit 5a27c47 (window
-allocation by rank of r35, r36). r32 is the first layout taken through the
-whole ECO stage (r32e): hold at FF comes to -2.1 ps, but setup stays at
--222.3 ps at SS and 3,977 pins stay over the slew limit, most of them on
-nets that cross the hold group. Two changes of the routing stage came out
-of this work. The clock trunks are now planned in a global route of their
-own on M6 and M7, which takes the trunk wire off those layers from 6,986 um
-to 205 um and the register arrival spread from 346.7 to 109.0 ps at SS
-(r32e). Resistance-aware layer assignment takes setup at global route of
-r36 from -187.1 to -12.9 ps. Routed with both changes and taken through
-the final stage without the ECO stage (r36n), r36 misses setup by 42.8 ps
-at SS and hold by 7.0 ps at FF in the flow's final report, with a register
-arrival spread of 90.5 ps at SS. The die stays at the outline fixed at RTL freeze,
-308.016 x 257.040 um (core 303.696 x 252.720 um).
+542f1ef (r32) and the RTL of commit 5a27c47 (r36), and r32 and r36 have
+been taken through the ECO stage (r32e, r36e). The ECO stage now routes the
+layout again along the guides that the routing stage saves, with new guides
+only for the nets that it changed, instead of a new global route of the
+whole layout.
+On r36 it took the flow's final report from setup -42.8 ps, hold -7.0 ps
+and 4,114 slew pins at SS (r36n, no ECO stage) to setup -26.1 ps, hold
+-2.3 ps and 464 slew pins (r36e). Two changes for the next layout were
+judged at global route on a new placement of the same RTL: the hold macros
+stand in one column facing the east strip (r37, commit 83e92f6), which took
+the slew pins at global route from 3,477 (worst 559.1 ps) to 3,030 (worst
+355.3 ps) with setup at -3.7 ps, and the tree stage splits clock branch
+nets with more than 16 loads (r38b, commit 9712dd6). The die stays at the
+outline fixed at RTL freeze, 308.016 x 257.040 um (core 303.696 x
+252.720 um).
 
 ## Targets and results
 
 Each row names the run and commit that made it. Placement, tree and
 global-route figures come from r36 (RTL of commit 5a27c47, tree stage of
 commit ff19624, routing stage of commit e27204f, built from a clean
-`build/` on 8 threads), at SS with placement parasitics up to the tree and
+`build/` on 8 threads) and from r37 and r38b (the same RTL placed again
+with the hold column), at SS with placement parasitics up to the tree and
 the global router's parasitics at global route. Routed figures come from
-r36n (r36 routed and taken through the final stage without the ECO stage)
-and r32e (RTL of commit 542f1ef, routed with the flow of commit 53a0e1b,
-then the ECO stage with the trunk planning of commit 5c4fffb), with
-extracted parasitics, from the flow's final report and the own checks.
-The sign-off command judged r32n (r32 without the ECO stage) in full. Older figures come from r27n (RTL 7dc3a12) or from r10 (frozen RTL,
-flow of commit 35724b7) and its sign-off run (`runs/signoff.csv`).
+r36e (r36's routed database through the ECO stage of commit 5b1fc35, then
+the final stage) and r36n (r36 through the final stage without the ECO
+stage), with extracted parasitics, from the flow's final report, the own
+checks and the sign-off command. Older figures come from r32e, r27n or
+r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
+(`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`, RTL of 7dc3a12 (r21) |
 | Hit latency | at most 13 cycles | 10 cycles | same |
 | Cells | 150,000 planned (early estimate 50,000); sign-off allows 1.5 times | 155,504 with buffers and ties, 27,154 flops, 17.3 % SLVT (542f1ef); 156,732 and 27,298 flops (5a27c47) | `make synth`, r32 and r35 |
-| Utilization at the floorplan | 48 % | 49.8 % (542f1ef) and 49.9 % (5a27c47) in the outline fixed at freeze, listed as a miss by the floorplan check | `make floorplan`, r32 and r35 |
+| Utilization at the floorplan | 48 % | 50.3 % with the hold column (r37), 49.9 % with the back-to-back group (5a27c47) and 49.8 % (542f1ef), in the outline fixed at freeze, listed as a miss by the floorplan check | `make floorplan` and `make check-floorplan`, r37, r35 and r32 |
 | Aspect ratio | 1.2:1 | 1.2:1 | same |
 | Die area | at most 79,173 um2, the outline fixed at RTL freeze | 79,172.4 um2 (308.016 x 257.040 um) | `make floorplan`, r15 |
-| Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement | `make place`, r36 |
-| Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass | tree stage, r36 |
-| Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (-187.1 ps and -31.2 ps without) | global route, r36 |
-| Setup after routing, extracted, aged | 0 ps | -42.8 ps at SS, 10 of 57,055 endpoints, TNS -0.12 ns, without the ECO stage, by the sign-off command (r36n); r32e -222.3 ps after the ECO stage, 1,758 of 56,767 endpoints, by the sign-off command | sign-off command's `slack`, r36n and r32e |
-| Hold after routing | 0 ps | -7.0 ps at FF on 15 endpoints (16 in `shift`), -1.8 ps at TT on 3, without the ECO stage, by the sign-off command (r36n); -2.1 ps at FF after the ECO stage on r32e, 2 endpoints, both modes, by the sign-off command | sign-off command's `slack`, r36n and r32e |
+| Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
+| Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
+| Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
+| Setup after routing, extracted, aged | 0 ps | -26.1 ps at SS, TNS -51.3 ps, window entry `state_lookup` into a context bank's compare key, after the ECO stage (r36e, flow's final report); -42.8 ps on 10 of 57,055 endpoints without it, by the sign-off command (r36n) | flow's final report on r36e, sign-off command's `slack` on r36n |
+| Hold after routing | 0 ps | -2.3 ps at FF, TNS -6.0 ps, a scan hop inside the output buffer (entry_data[141] into entry_data[189]'s SI), after the ECO stage (r36e, flow's final report); -7.0 ps at FF on 15 endpoints without it, by the sign-off command (r36n) | flow's final report on r36e, sign-off command's `slack` on r36n |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged on r27 | sign-off run r10 |
-| Data transition | 75 ps | 4,114 pins over the slew limit at SS, 2,001 at TT, 1,296 at FF, worst 625.9 ps, by the sign-off command (r36n); 3,977 at SS, 1,877 at TT and 1,625 at FF after the ECO stage on r32e by the sign-off command | sign-off command's `electrical`, r36n and r32e |
-| Clock transition | 45 ps | 101 pins over at SS, worst 57.3 ps; 2 at TT, 2 at FF (r32e: 99, worst 97.5 ps; r32n: 121, worst 389.4 ps) | `make check-clocks` on r36n |
-| Clock skew (register arrival spread) | 80 ps | 90.5 ps at SS, 71.2 ps at TT, 60.5 ps at FF (r32e 109.0 ps, r32n 346.7 ps at SS) | same |
-| Trunk segments on M6 and M7 | every segment | 549 of 7,937 off M6 and M7 (329.1 um, 412 on M5, none over 4.6 um), 810 vias and 112 patches off the stacks (r36n); r32e 348 of 7,249; r32n 2,050 of 6,338 (6,986 um) | `make check-trunks` on r36n |
-| Router violations | 0 | 0, 76 minutes on 8 threads (r36n); 0 after the ECO stage's route on r32e | detailed route, r36n and r32e |
+| Data transition | 75 ps | 464 pins over at SS, worst 215.6 ps, after the ECO stage (r36e, flow's final report, which listed 4,114 on r36n as the sign-off command did) | flow's final report on r36e, sign-off command's `electrical` on r36n |
+| Clock transition | 45 ps | 89 pins over at SS, worst 51.9 ps; 4 at TT (46.5 ps) and 4 at FF (47.0 ps), both modes (r36e); r36n 101 at SS, worst 57.3 ps | `make check-clocks` on r36e and r36n |
+| Clock skew (register arrival spread) | 80 ps | 79.3 ps at SS, 60.3 ps at TT, 51.9 ps at FF, both modes (r36e); r36n 90.5 ps at SS | same |
+| Trunk segments on M6 and M7 | every segment | 536 of 7,898 off M6 and M7 (319.9 um), 800 vias and 99 patches off the stacks (r36e); 549 of 7,937 (329.1 um) on r36n | `make check-trunks` on r36e and r36n |
+| Router violations | 0 | 0 after the ECO stage's route along the saved guides, 88 minutes on 7 threads (r36e); 0 in 76 minutes on 8 threads (r36n) | detailed route, r36e and r36n |
 | DRC | clean | pass (162 of 806 windows) | sign-off command's `drc` on r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD; VSS not judged on r27 (1.03 % in the own analysis of r14) | sign-off command's `ir` on r27, r14 |
-| Supply vias off the reserved M7 tracks | none on a track | pass (0 supply shapes on 1,593 reserved tracks) | `make check-reserved-tracks` on r36n and r32e |
+| Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r36e |
 | Power | no limit stated | 126.2 mW at TT (r10) | sign-off run r10 |
-| SLVT share | at most 35 % | 7.89 % of cells, no flop or clock buffer off LVT | `make check-layout` on r36n |
+| SLVT share | at most 35 % | 7.91 % of cells, no flop or clock buffer off LVT | `make check-layout` on r36e |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
 | Scan chains | 16, every chain shifts | 16 pass | `make scan-sim` on r10 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r10, LEF check and read-back pass | `make views`, runs/r10_views.txt |
-| CI time | about 20 minutes | 26 minutes (1,574 s) in a clean-clone dry run of d219843 with an empty HOME, beside an 8-thread layout run; 31 minutes (1,859 s) for fd8b46d beside the detailed route and two other jobs | `.ci/run` |
+| CI time | about 20 minutes | 30 minutes (1,810 s) in a clean-clone dry run of 5b1fc35 with an empty HOME, beside the final stage, sign-off run and own checks of r36e and a global and detailed route; the landing of a7e4e9e took 1,580 s | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -92,8 +94,9 @@ Closed:
 - Constraints for the `func` and `shift` modes, and every flow stage from
   synthesis to GDS, and the hand-off views.
 - Detailed routing of the full block without a router violation (r27),
-  and the ECO stage run to its end on a routed layout, both passes and a
-  full reroute with no router violation (r32e).
+  and the ECO stage run to its end on a routed layout, both passes with no
+  router violation (r32e with a full new route, r36e along the saved
+  guides).
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode (gated registers included
   in shift mode), threshold voltages and channel straps, trunk segments,
@@ -116,52 +119,40 @@ Closed:
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
-- Clock tree. With the trunks on M6 and M7, r36n reads a register arrival
-  spread of 90.5 ps at SS against 80 ps (71.2 ps at TT, 60.5 ps at FF), and
-  101 clock pins over 45 ps at SS, the worst 57.3 ps. The tree stage of
-  r34b (commit ff19624) is used. A load cap and a distance rule on its
-  regrouping made it worse (r34c). The level-3 branch
-  `clknet_3_5_0_core_clk` still crosses the hold group over 72 um with no
-  place for a buffer.
-- Setup. r36n misses by 42.8 ps at SS without the ECO stage, on paths from
-  window entry 0's `state_lookup` into the compare key of context bank 3.
-  Resistance-aware layer assignment took setup at global route from
-  -187.1 ps (a window entry's state into a hold macro's write enable) to
-  -12.9 ps. The ECO stage has not run on r36. On r32e (older RTL) the ECO
-  stage left setup at -222.3 ps.
-- Data transition. r36n lists 4,114 pins at SS over 75 ps (worst
-  625.9 ps), and after the ECO stage's slew repair r32e still lists 3,977
-  (worst 925.5 ps). On both, the worst are inputs of wire buffers on the
-  east side of the hold group, whose nets cross it from
-  x = 209 to 213 um to x = 284 to 285 um. Such a net spans about 72 um but
-  is routed over 200 to 290 um, because only M5 to M7 pass over the macros
-  and no buffer stands between its ends. A channel through the hold group
-  or buffering that knows the macro blockage is the next step.
-- Hold: -7.0 ps at FF on r36n without the ECO stage (flow's final report),
-  and -2.1 ps at FF after the ECO stage on r32e, on 2 endpoints, by the
-  sign-off command's `slack` (hold passes at SS and TT). The sign-off
-  command's full run on r32e was killed for lack of memory while r36
-  routed, after its first twelve checks had passed, and a second run of
-  slack, clocks, electrical, routing and IR was started. On r36n the
-  sign-off command's slack and electrical checks confirm the flow's
-  figures. Their clocks, routing and IR verdicts had not come when these
-  figures were written.
-- Trunk layers: 549 short pieces (329.1 um, none over 4.6 um), 810 vias
-  and 112 patches of the trunk nets stay off M6 and M7 outside the pin
-  stacks on r36n (348 pieces and 205.0 um on r32e), against 2,050 segments
-  and 6,986 um on r32n. The global router had
-  dropped a trunk's vertical runs to M5 wherever they fell in a column
-  whose M7 tracks are taken by a reserved stripe or by supply via stacks
-  (r36). The trunks are now planned apart on M6 and M7.
+- Clock transition. r36e has 89 clock pins over 45 ps at SS (worst
+  51.9 ps) and 4 at TT and FF, on leaf buffer inputs below branch buffers
+  with many loads. The register arrival spread is within 80 ps at every
+  corner on r36e (79.3 ps at SS), against 90.5 ps on r36n. The tree stage
+  now splits branch nets with more than 16 loads (commit 9712dd6), which
+  took the pins over 45 ps at the tree stage of r37's placement from 288
+  to 188 with the spread at 104.5 ps against 102.3 ps (placement
+  parasitics, r38b). No routed layout has the split yet.
+- Setup. r36e misses by 26.1 ps at SS after the ECO stage (flow's final
+  report), on paths from a window entry's `state_lookup` into a context
+  bank's compare key, the class of r36n (-42.8 ps). The ECO stage's setup
+  repair met it on the extracted wires before the route (+4.3 ps); the
+  route of the repaired nets took it back.
+- Data transition. The ECO stage left 464 pins over 75 ps at SS on r36e
+  (worst 215.6 ps), against 4,114 on r36n. About a third of r36n's pins lay
+  on nets that crossed the back-to-back hold group. The hold column of r37
+  removes those crossings (3,030 pins at global route against 3,477 on r36,
+  147 over 150 ps against 650). r37 is not routed yet.
+- Hold: -2.3 ps at FF on r36e after the ECO stage (flow's final report),
+  on a scan hop inside the output buffer (entry_data[141] into the SI pin
+  of entry_data[189]), after the shift pass had met shift hold before the
+  route.
+- Trunk layers: 536 short pieces (319.9 um), 800 vias and 99 patches of
+  the trunk nets stay off M6 and M7 outside the pin stacks on r36e, about
+  as on r36n.
 - Port register skew was last judged on r10 (84.7 ps). Static IR drop on
   VSS has not been judged by the sign-off command since r10.
-- Starting utilization: 49.9 % against 48 % in the outline fixed at RTL
-  freeze.
-- CI: the landing of commit 77d11f1 took 1,608 s (27 minutes) against an
-  aim of 20. In a clean-clone dry run of commit afcb334 beside two layout
-  runs, the checks group and global placement (1,103 s) passed, and the
-  early sign-off run was killed for lack of memory by the other runs and
-  passed when run again on 2 jobs.
+- Starting utilization: 50.3 % with the hold column (r37), whose macros cut
+  more rows, and 49.9 % with the back-to-back group, against 48 % in the
+  outline fixed at RTL freeze.
+- CI: the landing of commit a7e4e9e took 1,580 s (26 minutes) against an
+  aim of 20. A clean-clone dry run of commit 5b1fc35 with an empty HOME
+  passed all 15 steps in 1,810 s beside layout runs (global placement
+  880 s, the early sign-off run 903 s).
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
   (r33).
