@@ -3,9 +3,10 @@ Aflao-KPF design review
 
 The plan was reviewed twice before design work. Each fault found is listed
 below with the case that shows it, the change made to the design, and the
-test or run that covers it. Rows O, L and B come from the first review
-(ordinary operation, limits and mode changes, budgets), and rows C from the
-second. Bench runs are named by their ``+test`` plusarg.
+test or run that covers it. Rows O, L and B1 to B5 come from the first
+review (ordinary operation, limits and mode changes, budgets), and rows C
+from the second. Row B6 was found on a routed layout. Bench runs are named
+by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +167,9 @@ second. Bench runs are named by their ``+test`` plusarg.
        189 um height of the column.
      - hold rule of the floorplan check in CI, which must fail on the report
        of the back-to-back group (``floorplan_bad_hold_back_to_back.txt``),
-       and the layout run r37 on the one-column plan, whose results have not
-       been judged yet
+       and the layout run r37 on the one-column plan, judged at global route
+       only (3,030 pins over the limit against 3,477 on r36, 147 over 150 ps
+       against 650, runs record r37)
    * - C1
      - A key that merges with a ready entry skips P2 to P5, so its descriptor
        is ready at E2, picked at E3 and read at E4, while its hold write

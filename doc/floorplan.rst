@@ -140,7 +140,9 @@ so about 1,000 nets crossed the whole group (66 to 72 um) in a band about
 40 um high. Only M5 to M7 pass over the macros, and M6 is the only horizontal
 layer there. These nets were routed over 200 to 290 um, and 1,268 of the
 4,114 pins over the 75 ps transition limit at SS on r36n lay on 688 of them
-(runs record r36). r37 is the first layout with the one-column plan.
+(runs record r37). r37 is the first layout with the one-column plan. At
+global route it has 3,030 pins over the limit against 3,477 on r36, and 147
+over 150 ps against 650.
 
 The script stops when the outline cannot hold this plan. A width of 22 um
 west of the hold column, where the south pins end, must clear the bank
