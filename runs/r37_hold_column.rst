@@ -246,7 +246,11 @@ The worst setup path after the route is again a window entry's
 Its sister endpoint ``g_ctx_bank[1].u_ctx_bank.compare_key[11]`` has the
 worst transition of the layout (215.6 ps at its D pin). The setup repair had
 met this class on the extracted wires before the route, so the route of the
-repaired nets, not the logic, takes the last 26 ps.
+repaired nets, not the logic, takes the last 26 ps. A likely cause, not yet
+shown on these nets, is that the incremental global route does not see the
+wires or guides of the other nets: in a probe on r36's routed database it
+routed 292 changed nets against a demand of 0.47 % of the capacity, so the
+new guides ignore congestion and the detailed router has to leave them.
 
 Not run or not judged
 ---------------------
