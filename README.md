@@ -131,7 +131,9 @@ it):
   report), on paths from a window entry's `state_lookup` into a context
   bank's compare key, the class of r36n (-42.8 ps). The ECO stage's setup
   repair met it on the extracted wires before the route (+4.3 ps); the
-  route of the repaired nets took it back.
+  route of the repaired nets took it back, likely because the incremental
+  global route plans them without the other nets' usage (a probe saw a
+  demand of 0.47 % of the capacity).
 - Data transition. The ECO stage left 464 pins over 75 ps at SS on r36e
   (worst 215.6 ps), against 4,114 on r36n. About a third of r36n's pins lay
   on nets that crossed the back-to-back hold group. The hold column of r37
