@@ -383,8 +383,8 @@ count (``NUM_CORES``, 8 by default).
      - ``5_eco_shift.odb`` (scan shift hold repair with the shift
        constraints, changed nets unrouted), then ``5_eco.odb`` (slew,
        setup and hold repair with extracted wires in ``func``, then a global
-       and detailed route of the nets that either pass changed, with every
-       other wire kept)
+       route of the nets that either pass changed and a detailed route of
+       every signal net along its guides)
      - a placement violation
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
