@@ -255,10 +255,14 @@ new guides ignore congestion and the detailed router has to leave them.
 Not run or not judged
 ---------------------
 
-- The sign-off command's slack, clocks, electrical and routing checks on
-  r36e were started on 3 jobs after the final stage; their verdicts are not
-  in this record. The figures above are the flow's final report and the own
-  checks.
+- The sign-off command's clocks and routing checks on r36e had not given a
+  verdict when this record was written. Its slack and electrical checks (3
+  jobs, 63 minutes) agree with the flow's final report::
+
+    fail setup/func/SS: -0.026067 ns, state_lookup to g_ctx_bank[3].compare_key[10]; 2 of 57055 endpoints miss
+    fail hold/func/FF: -0.002262 ns, entry_data[141] to entry_data[189]/SI; 6 of 57037 endpoints miss
+    fail hold/shift/FF: -0.002262 ns, the same path; 6 of 57042 endpoints miss
+    fail slew/func/SS: 464 pins over; worst compare_key[11]/D 0.2156 ns (TT 187 pins, FF 154 pins, the same in shift)
 - r37, r38 and r38b were not routed in detail when this record was
   written. The detailed route of r38b (the committed flow at commit 9712dd6)
   was started after its global route.

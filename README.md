@@ -23,9 +23,9 @@ been taken through the ECO stage (r32e, r36e). The ECO stage now routes the
 layout again along the guides that the routing stage saves, with new guides
 only for the nets that it changed, instead of a new global route of the
 whole layout.
-On r36 it took the flow's final report from setup -42.8 ps, hold -7.0 ps
-and 4,114 slew pins at SS (r36n, no ECO stage) to setup -26.1 ps, hold
--2.3 ps and 464 slew pins (r36e). Two changes for the next layout were
+On r36 it took the sign-off command's figures from setup -42.8 ps, hold
+-7.0 ps and 4,114 slew pins at SS (r36n, no ECO stage) to setup -26.1 ps
+on 2 endpoints, hold -2.3 ps on 6 and 464 slew pins (r36e). Two changes for the next layout were
 judged at global route on a new placement of the same RTL: the hold macros
 stand in one column facing the east strip (r37, commit 83e92f6), which took
 the slew pins at global route from 3,477 (worst 559.1 ps) to 3,030 (worst
@@ -60,10 +60,10 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | -26.1 ps at SS, TNS -51.3 ps, window entry `state_lookup` into a context bank's compare key, after the ECO stage (r36e, flow's final report); -42.8 ps on 10 of 57,055 endpoints without it, by the sign-off command (r36n) | flow's final report on r36e, sign-off command's `slack` on r36n |
-| Hold after routing | 0 ps | -2.3 ps at FF, TNS -6.0 ps, a scan hop inside the output buffer (entry_data[141] into entry_data[189]'s SI), after the ECO stage (r36e, flow's final report); -7.0 ps at FF on 15 endpoints without it, by the sign-off command (r36n) | flow's final report on r36e, sign-off command's `slack` on r36n |
+| Setup after routing, extracted, aged | 0 ps | -26.1 ps at SS on 2 of 57,055 endpoints (TNS -0.05 ns), window entry `state_lookup` into context bank 3's compare key, `shift` met, after the ECO stage (r36e); -42.8 ps on 10 endpoints without it (r36n) | sign-off command's `slack` on r36e and r36n |
+| Hold after routing | 0 ps | -2.3 ps at FF on 6 endpoints in both modes (TNS -6.0 ps), a scan hop inside the output buffer (entry_data[141] into entry_data[189]'s SI), met at SS and TT, after the ECO stage (r36e); -7.0 ps at FF on 15 endpoints without it (r36n) | sign-off command's `slack` on r36e and r36n |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged on r27 | sign-off run r10 |
-| Data transition | 75 ps | 464 pins over at SS, worst 215.6 ps, after the ECO stage (r36e, flow's final report, which listed 4,114 on r36n as the sign-off command did) | flow's final report on r36e, sign-off command's `electrical` on r36n |
+| Data transition | 75 ps | 464 pins over at SS, 187 at TT, 154 at FF, worst 215.6 ps, both modes, after the ECO stage (r36e); 4,114 at SS without it (r36n) | sign-off command's `electrical` on r36e and r36n |
 | Clock transition | 45 ps | 89 pins over at SS, worst 51.9 ps; 4 at TT (46.5 ps) and 4 at FF (47.0 ps), both modes (r36e); r36n 101 at SS, worst 57.3 ps | `make check-clocks` on r36e and r36n |
 | Clock skew (register arrival spread) | 80 ps | 79.3 ps at SS, 60.3 ps at TT, 51.9 ps at FF, both modes (r36e); r36n 90.5 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 536 of 7,898 off M6 and M7 (319.9 um), 800 vias and 99 patches off the stacks (r36e); 549 of 7,937 (329.1 um) on r36n | `make check-trunks` on r36e and r36n |
@@ -127,20 +127,22 @@ it):
   took the pins over 45 ps at the tree stage of r37's placement from 288
   to 188 with the spread at 104.5 ps against 102.3 ps (placement
   parasitics, r38b). No routed layout has the split yet.
-- Setup. r36e misses by 26.1 ps at SS after the ECO stage (flow's final
-  report), on paths from a window entry's `state_lookup` into a context
-  bank's compare key, the class of r36n (-42.8 ps). The ECO stage's setup
+- Setup. r36e misses by 26.1 ps at SS on 2 endpoints after the ECO stage
+  (sign-off command's `slack`), on paths from a window entry's
+  `state_lookup` into a context bank's compare key, the class of r36n
+  (-42.8 ps on 10). The ECO stage's setup
   repair met it on the extracted wires before the route (+4.3 ps); the
   route of the repaired nets took it back, likely because the incremental
   global route plans them without the other nets' usage (a probe saw a
   demand of 0.47 % of the capacity).
 - Data transition. The ECO stage left 464 pins over 75 ps at SS on r36e
-  (worst 215.6 ps), against 4,114 on r36n. About a third of r36n's pins lay
+  (187 at TT, 154 at FF, worst 215.6 ps, sign-off command), against 4,114
+  on r36n. About a third of r36n's pins lay
   on nets that crossed the back-to-back hold group. The hold column of r37
   removes those crossings (3,030 pins at global route against 3,477 on r36,
   147 over 150 ps against 650). r37 is not routed yet.
-- Hold: -2.3 ps at FF on r36e after the ECO stage (flow's final report),
-  on a scan hop inside the output buffer (entry_data[141] into the SI pin
+- Hold: -2.3 ps at FF on 6 endpoints of r36e in both modes after the ECO
+  stage (sign-off command's `slack`), on a scan hop inside the output buffer (entry_data[141] into the SI pin
   of entry_data[189]), after the shift pass had met shift hold before the
   route.
 - Trunk layers: 536 short pieces (319.9 um), 800 vias and 99 patches of
