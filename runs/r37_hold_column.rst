@@ -256,7 +256,12 @@ Not run or not judged
 ---------------------
 
 - The sign-off command's clocks and routing checks on r36e had not given a
-  verdict when this record was written. Its slack and electrical checks (3
+  verdict when this record was written. The routing check works through
+  the die in strips of about 34 um. Its first three strips of tile size 17
+  listed 130 violations (64 end-of-line keep-out, 33 corner spacing, 13
+  metal spacing, 12 end-of-line spacing, 8 minimum width on M2 to M4),
+  against 108 in the same strips of r36n, although the detailed router
+  ended with none on either layout. The cause is not known. Its slack and electrical checks (3
   jobs, 63 minutes) agree with the flow's final report::
 
     fail setup/func/SS: -0.026067 ns, state_lookup to g_ctx_bank[3].compare_key[10]; 2 of 57055 endpoints miss
