@@ -145,6 +145,11 @@ it):
   stage (sign-off command's `slack`), on a scan hop inside the output buffer (entry_data[141] into the SI pin
   of entry_data[189]), after the shift pass had met shift hold before the
   route.
+- Routing: the detailed router ends with no violation, but the sign-off
+  command's routing check listed 130 violations on M2 to M4 (end-of-line,
+  corner and metal spacing, minimum width) in its first three strips of
+  r36e and 108 in those of r36n before it was stopped. It has not finished
+  on any layout with the ECO stage, and the cause is not known.
 - Trunk layers: 536 short pieces (319.9 um), 800 vias and 99 patches of
   the trunk nets stay off M6 and M7 outside the pin stacks on r36e, about
   as on r36n.
