@@ -271,7 +271,7 @@ Not run or not judged
 - r37, r38 and r38b were not routed in detail when this record was
   written. The detailed route of r38b (the committed flow at commit 9712dd6)
   was started after its global route and stopped unfinished in its second
-  pass (43,730 violations at 60 %, peak memory about 31 GB), so that the
+  pass (43,730 violations at 60 %), so that the
   changes could land.
 - The clock figures of r38 and r38b come from the tree stage with placement
   parasitics and say nothing about the routed transitions.
