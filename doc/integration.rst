@@ -8,13 +8,17 @@ blocks. What the ports carry and how the block behaves at them is fixed in
 the Aflao-KPF interface, and the design behind it in the Aflao-KPF
 specification. Both are cited here by section and not repeated.
 
-Every figure below comes from the views of runs record r10, the first routed
-layout of the frozen RTL, built with ``make views``. That layout is **not
-signed off**. Its sign-off run misses setup by 209.1 ps at SS and hold by
-143.3 ps, and static IR drop is over its limit. Use these views to plan the
-floorplan, the power grid and the top-level timing budget. They will be
-written again from the signed-off layout, and any figure here can change
-with it.
+The views and their figures below come from runs record r39, the RTL of
+commit 5a27c47 with the hold macros in one column, routed and taken through
+the ECO and threshold-swap stages. The few figures that r39 has not measured
+name their own run. That layout is **not signed off**. The sign-off command
+meets setup on it at every corner in both modes, with +9.7 ps at worst, but
+misses hold by 1.6 ps at FF on two endpoints behind the input port
+``din_data[487]``. It also finds 196 pins over the 75 ps transition limit at
+SS (113 at TT and 87 at FF), and neither its clock check nor its IR check
+has been run to the end on r39. Use these views to plan the floorplan,
+the power grid and the top-level timing budget. They will be written again
+from the signed-off layout, and any figure here can change with it.
 
 Views
 -----
@@ -48,11 +52,12 @@ also checks the LEF against the reserved M7 tracks and the pin edges.
    * - ``kpf_top_SS_latency.rpt`` and its TT and FF twins
      - clock latency, reported in the run that wrote each model
 
-The parasitics come from the final stage's extraction with the kit's
-extraction rules. The kit has one set of rules, so the three SPEF names
-share one file, and the sign-off run of r10 wrote the same extraction for
-each corner (its files differ from this one only in the date line). The
-timing models were written with this SPEF at every corner.
+The parasitics are the final stage's extraction with the kit's extraction
+rules, copied as the flow wrote them. The kit has one set of rules, so the
+three SPEF names share one file. The sign-off command wrote the same
+extraction for each corner of r39, and its files differ from this one only
+in the date line. The timing models were written with this SPEF at every
+corner.
 
 Outline and placement
 ---------------------
@@ -77,12 +82,12 @@ Pins
 Pins sit on the die edge, 0.2 um deep and 0.024 um wide, on the layer's
 tracks and in bit order within each bus. The table gives the centre of each
 bus's first and last pin along its edge, from the block's origin. The
-doorbell, clock, reset and scan pins share the western part of the south
-edge.
+doorbell, clock, reset and scan pins share the south edge west of
+x 226 um.
 
 .. begin pin table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r10.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
 
 .. list-table:: Signal pins of the 308.016 x 257.040 um abstract
    :header-rows: 1
@@ -182,79 +187,79 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
      - south
      - M5
      - 1
-     - 7.068
-     - 7.068
+     - 7.212
+     - 7.212
      -
    * - ``db_data[63:0]``
      - south
      - M5
      - 64
-     - 8.844
-     - 122.268
-     - 1.800 on average
+     - 9.324
+     - 142.860
+     - 2.120 on average
    * - ``db_ready``
      - south
      - M5
      - 1
-     - 124.044
-     - 124.044
+     - 145.020
+     - 145.020
      -
    * - ``pcie_clk``
      - south
      - M5
      - 1
-     - 125.868
-     - 125.868
+     - 147.132
+     - 147.132
      -
    * - ``pcie_rst_n``
      - south
      - M5
      - 1
-     - 127.644
-     - 127.644
+     - 149.244
+     - 149.244
      -
    * - ``core_rst_n``
      - south
      - M5
      - 1
-     - 129.468
-     - 129.468
+     - 151.356
+     - 151.356
      -
    * - ``core_clk``
      - south
      - M5
      - 1
-     - 131.244
-     - 131.244
+     - 153.468
+     - 153.468
      -
    * - ``scan_en``
      - south
      - M5
      - 1
-     - 133.068
-     - 133.068
+     - 155.580
+     - 155.580
      -
    * - ``test_mode``
      - south
      - M5
      - 1
-     - 134.844
-     - 134.844
+     - 157.740
+     - 157.740
      -
    * - ``scan_in[15:0]``
      - south
      - M5
      - 16
-     - 136.668
-     - 190.668
-     - 3.600
+     - 159.852
+     - 223.404
+     - 4.237 on average
    * - ``scan_out[15:0]``
      - south
      - M5
      - 16
-     - 138.444
-     - 192.444
-     - 3.600
+     - 161.964
+     - 225.564
+     - 4.240 on average
 
 .. end pin table
 
@@ -285,7 +290,7 @@ block's M8 straps carry the block's internal mesh and are obstructed.
 
 .. begin supply table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r10.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -326,22 +331,29 @@ Power grid) is the block's share. The sign-off run measures it from the M9
 pins with each pin held at the ideal supply, so it assumes that your grid
 brings the same voltage to every M9 strap along its whole length. Whatever the
 chip's drop budget is, your grid's drop to the block's M9 pins must fit in
-that budget less the block's share. On r10 the block takes more than its
-share. Plan the top level for the larger figure of the table below until the
-block meets its share.
+that budget less the block's share.
 
-.. list-table:: Static IR drop on r10 at 126.2 mW (TT, workload run of the sign-off command)
+The latest figures, in the table below, come from older layouts. Both are
+within the share, but the VSS figure is not a sign-off result. Plan the top
+level for the full 2 % until the signed-off layout has been judged on both
+rails.
+
+.. list-table:: Latest static IR drop
    :header-rows: 1
 
    * - Net
      - Drop
      - Block's share
+     - Run
    * - ``VDD``
-     - 2.73 %
+     - 0.98 %
      - 2 %
+     - r27, routed, sign-off command
    * - ``VSS``
-     - 3.11 %
+     - 1.03 %
      - 2 %
+     - r14, the project's own analysis of the grid of commit 2be529e, with
+       the cells and the 126.2 mW of r10
 
 Clocks and port timing
 ----------------------
@@ -355,7 +367,7 @@ in the run that wrote each model.
 
 .. begin timing table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r10.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
 
 .. list-table:: Clock insertion delay of the rising edge (ps)
    :header-rows: 1
@@ -367,34 +379,34 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
      - Latest sink
    * - ``core_clk``
      - SS
-     - 279.1
-     - 399.2
-     - 645.7
+     - 337.1
+     - 404.6
+     - 483.5
    * - ``core_clk``
      - TT
-     - 208.4
-     - 305.3
-     - 515.3
+     - 258.2
+     - 311.1
+     - 366.5
    * - ``core_clk``
      - FF
-     - 168.2
-     - 251.5
-     - 440.0
+     - 212.4
+     - 257.0
+     - 304.7
    * - ``pcie_clk``
      - SS
-     - 85.3
-     - 96.4
-     - 107.2
+     - 139.0
+     - 155.0
+     - 171.2
    * - ``pcie_clk``
      - TT
-     - 66.5
-     - 75.5
-     - 84.6
+     - 107.8
+     - 120.5
+     - 133.8
    * - ``pcie_clk``
      - FF
-     - 55.7
-     - 63.6
-     - 71.6
+     - 90.1
+     - 100.9
+     - 112.4
 
 .. list-table:: Worst port timing of the models (ps)
    :header-rows: 1
@@ -408,147 +420,147 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``din_*``
      - ``core_clk``
      - setup
-     - 83.3
-     - 55.3
-     - 42.4
+     - 182.9
+     - 114.3
+     - 77.7
    * - ``din_*``
      - ``core_clk``
      - hold
-     - 381.3
-     - 295.1
-     - 248.4
+     - 348.1
+     - 272.7
+     - 229.2
    * - ``din_*``
      - ``core_clk``
      - clock to output at 4 fF
-     - 688.5
-     - 515.8
-     - 416.2
+     - 731.2
+     - 546.7
+     - 441.6
    * - ``din_*``
-     - ``core_clk``
-     - load (fF) at 75 ps output transition
-     - 12.3
-     - 19.3
-     - 27.3
-   * - ``dout_*``
-     - ``core_clk``
-     - setup
-     - 245.3
-     - 166.8
-     - 124.4
-   * - ``dout_*``
-     - ``core_clk``
-     - hold
-     - 264.2
-     - 212.7
-     - 182.0
-   * - ``dout_*``
-     - ``core_clk``
-     - clock to output at 4 fF
-     - 783.6
-     - 585.7
-     - 471.0
-   * - ``dout_*``
-     - ``core_clk``
-     - load (fF) at 75 ps output transition
-     - 12.3
-     - 19.3
-     - 27.3
-   * - ``fch_req_*``
-     - ``core_clk``
-     - setup
-     - 80.7
-     - 39.8
-     - 26.3
-   * - ``fch_req_*``
-     - ``core_clk``
-     - hold
-     - 339.1
-     - 263.4
-     - 221.1
-   * - ``fch_req_*``
-     - ``core_clk``
-     - clock to output at 4 fF
-     - 762.8
-     - 580.4
-     - 475.0
-   * - ``fch_req_*``
-     - ``core_clk``
-     - load (fF) at 75 ps output transition
-     - 12.1
-     - 19.2
-     - 27.2
-   * - ``fch_rsp_*``
-     - ``core_clk``
-     - setup
-     - -9.0
-     - -27.0
-     - -32.4
-   * - ``fch_rsp_*``
-     - ``core_clk``
-     - hold
-     - 350.1
-     - 273.7
-     - 229.0
-   * - ``fch_rsp_*``
-     - ``core_clk``
-     - clock to output at 4 fF
-     - 701.1
-     - 523.0
-     - 420.3
-   * - ``fch_rsp_*``
      - ``core_clk``
      - load (fF) at 75 ps output transition
      - 12.3
      - 19.4
      - 27.4
-   * - ``db_*``
-     - ``pcie_clk``
+   * - ``dout_*``
+     - ``core_clk``
      - setup
-     - 359.8
-     - 249.4
-     - 189.5
-   * - ``db_*``
-     - ``pcie_clk``
+     - 123.9
+     - 76.4
+     - 54.3
+   * - ``dout_*``
+     - ``core_clk``
      - hold
+     - 193.4
+     - 155.8
+     - 130.7
+   * - ``dout_*``
+     - ``core_clk``
+     - clock to output at 4 fF
+     - 1017.7
+     - 762.5
+     - 614.5
+   * - ``dout_*``
+     - ``core_clk``
+     - load (fF) at 75 ps output transition
+     - 12.2
+     - 19.3
+     - 27.3
+   * - ``fch_req_*``
+     - ``core_clk``
+     - setup
      - 68.6
-     - 58.3
-     - 51.3
-   * - ``db_*``
-     - ``pcie_clk``
+     - 30.7
+     - 13.0
+   * - ``fch_req_*``
+     - ``core_clk``
+     - hold
+     - 314.5
+     - 250.8
+     - 214.2
+   * - ``fch_req_*``
+     - ``core_clk``
      - clock to output at 4 fF
-     - 305.5
-     - 221.6
-     - 173.6
-   * - ``db_*``
-     - ``pcie_clk``
+     - 692.9
+     - 513.3
+     - 411.5
+   * - ``fch_req_*``
+     - ``core_clk``
+     - load (fF) at 75 ps output transition
+     - 12.2
+     - 19.3
+     - 27.3
+   * - ``fch_rsp_*``
+     - ``core_clk``
+     - setup
+     - -31.0
+     - -37.6
+     - -37.6
+   * - ``fch_rsp_*``
+     - ``core_clk``
+     - hold
+     - 327.3
+     - 257.9
+     - 214.1
+   * - ``fch_rsp_*``
+     - ``core_clk``
+     - clock to output at 4 fF
+     - 662.9
+     - 491.5
+     - 393.1
+   * - ``fch_rsp_*``
+     - ``core_clk``
      - load (fF) at 75 ps output transition
      - 12.3
      - 19.4
      - 27.4
+   * - ``db_*``
+     - ``pcie_clk``
+     - setup
+     - 317.8
+     - 214.9
+     - 159.3
+   * - ``db_*``
+     - ``pcie_clk``
+     - hold
+     - 93.2
+     - 80.0
+     - 72.4
+   * - ``db_*``
+     - ``pcie_clk``
+     - clock to output at 4 fF
+     - 385.6
+     - 283.8
+     - 226.6
+   * - ``db_*``
+     - ``pcie_clk``
+     - load (fF) at 75 ps output transition
+     - 12.2
+     - 19.3
+     - 27.3
    * - ``core_rst_n``
      - ``core_clk``
      - setup
-     - -294.2
-     - -228.7
-     - -189.7
+     - -278.2
+     - -217.3
+     - -178.7
    * - ``core_rst_n``
      - ``pcie_clk``
      - setup
-     - -9.6
-     - -14.0
-     - -15.4
+     - -49.1
+     - -42.8
+     - -35.9
    * - ``pcie_rst_n``
      - ``core_clk``
      - setup
-     - -307.7
-     - -237.8
-     - -196.1
+     - -293.5
+     - -227.6
+     - -185.8
    * - ``pcie_rst_n``
      - ``pcie_clk``
      - setup
-     - -23.1
-     - -23.1
-     - -21.8
+     - -64.4
+     - -53.0
+     - -43.1
 
 .. end timing table
 
@@ -566,7 +578,11 @@ side in the same way, as an input or output delay of that budget from the
 mean register arrival. The input holds are then met by the
 clock-to-output delay of your registers, because each hold in the table is
 shorter than the mean arrival at its corner. The margin is smallest on
-``din_`` at FF.
+``din_`` at FF, where it is 27.8 ps on r39 (257.0 ps less 229.2 ps). Note
+that the block's func constraints, which take your side in this way with a
+minimum delay of zero, still miss hold at FF on ``din_data[487]``, as stated
+at the start of these notes. Do not rely on the margin of ``din_`` until the
+signed-off views are out.
 
 Keep the load on each output pin below the load in the table at which the
 output transition reaches the data limit of 75 ps (Aflao-KPF specification,
@@ -635,7 +651,7 @@ Scan
 
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (r10)
+.. list-table:: Scan chains (r39)
    :header-rows: 1
 
    * - Chains
@@ -643,7 +659,7 @@ The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
      - Flops per chain
    * - 0 to 13
      - ``core_clk``
-     - 1,771 or 1,772
+     - 1,923 or 1,924
    * - 14 and 15
      - ``pcie_clk``
      - 178 and 179
@@ -671,9 +687,9 @@ Limits of the timing models
 
 The models describe only the ports, with these limits:
 
-- No path inside the block. On r10 the block's register-to-register timing
-  misses setup at SS by 209.1 ps, so the block does not yet run at 800 MHz
-  at the aged slow corner.
+- No path inside the block. The block's own timing is judged by the
+  sign-off command, which on r39 meets setup at 800 MHz at every corner,
+  aged, and misses hold at FF as stated at the start of these notes.
 - No crosstalk. Coupling capacitance counts as ground capacitance.
 - The macros have typical views only, derated by 10 % both ways.
 - Functional mode only, with ``scan_en`` and ``test_mode`` at 0. Shift

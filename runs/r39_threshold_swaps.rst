@@ -189,8 +189,9 @@ to 65.0 ps) and the branch buffer ``clkbuf_4_15__f_core_clk`` with its three
 copies (about 52.7 ps), so the split copies of that buffer share one input
 net that is itself now over the limit.
 
-Not run on r39: the scan shift simulation, the views, and the sign-off
-command's routing, DRC, IR and LVS checks.
+Not run on r39 at first: the scan shift simulation, the views, and the
+sign-off command's routing, DRC, IR and LVS checks. The views were built
+later from r39's final files (runs record r39 views).
 
 Sign-off command on r39
 -----------------------

@@ -79,7 +79,7 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
 | Scan chains | 16, every chain shifts | 16 pass | `make scan-sim` on r10 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r10, LEF check and read-back pass | `make views`, runs/r10_views.txt |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r39 (not signed off) in 15 minutes, LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views`, runs/r39_views.rst |
 | CI time | about 20 minutes | 30 minutes (1,782 s) for the landing of de4aa5b; a clean-clone run of the 15 steps of commit 4e25f5c with an empty HOME, 4 cores per group, passed (global placement 965 s, early sign-off run 936 s) | `.ci/run`, `make ci-checks` and `make ci-flow` |
 
 ## What is closed and what is open
