@@ -72,9 +72,9 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Trunk segments on M6 and M7 | every segment | 370 of 7,656 off M6 and M7 (269.2 um), 515 vias and 57 patches off the stacks (r39); 536 of 7,898 (319.9 um) on r36e | `make check-trunks` on r39 and r36e |
 | Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after the ECO stage's route along the saved guides (90 minutes, peak 38.4 GB) (r39); 0 on r36e and r36n | detailed route, r39, r36e and r36n |
 | DRC | clean | pass (162 of 806 windows) | sign-off command's `drc` on r32n and r27 (runs without `--record`) |
-| Static IR drop | 2 % per rail | 0.98 % on VDD; VSS not judged on r27 (1.03 % in the own analysis of r14) | sign-off command's `ir` on r27, r14 |
+| Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r39, drop map in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r39 (runs/r39_ir_drop.rst) |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r39 and r36e |
-| Power | no limit stated | 126.2 mW at TT (r10) | sign-off run r10 |
+| Power | no limit stated | 132.2 mW at TT on the workload run (r39; 126.2 mW on r10) | sign-off command's `power` on r39 |
 | SLVT share | at most 35 % | 7.57 % of cells, no flop or clock buffer off LVT | `make check-layout` on r39 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
@@ -151,8 +151,7 @@ it):
   the trunk nets stay off M6 and M7 outside the pin stacks on r39 (536,
   800 and 99 on r36e).
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
-  command's `clocks` item was stopped unfinished on r39, after 93 minutes. Static IR drop on
-  VSS has not been judged by the sign-off command since r10.
+  command's `clocks` item was stopped unfinished on r39, after 93 minutes.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
