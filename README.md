@@ -144,12 +144,15 @@ it):
   command's routing check listed 130 violations on M2 to M4 (end-of-line,
   corner and metal spacing, minimum width) in its first three strips of
   r36e before it was stopped. The router's own `check_drc` found 109 on the
-  first strip of r36e's database, before and after the filler stage, so the
-  router's end-of-route count and its own check disagree. The cause is not
-  known.
+  first strip of r36e's database, before and after the filler stage, and
+  131 in the same strip of r39's database straight after the routing stage,
+  so the router's end-of-route count and its own check disagree, and the
+  ECO stage does not cause the markers. The cause is not known.
 - Trunk layers: 370 short pieces (269.2 um), 515 vias and 57 patches of
   the trunk nets stay off M6 and M7 outside the pin stacks on r39 (536,
-  800 and 99 on r36e).
+  800 and 99 on r36e). 259 of the pieces are on M5, 170 of them under
+  0.25 um, where the detailed router moves an M6 trunk to the next track.
+  The others lie on M2 to M4 within about 3 um of a pin stack.
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
   command's `clocks` item was stopped unfinished on r39, after 93 minutes.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
