@@ -28,7 +28,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ZIPPED_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 UNZIPPED_LIBS := $(patsubst $(KIT_LIB)/%.gz,$(FLOW_DIR)/lib/%,$(ZIPPED_LIBS))
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt final gds views check-floorplan check-floorplan-cases picture layout-picture early clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt final gds views check-floorplan check-floorplan-cases picture layout-picture early clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -164,9 +164,36 @@ $(FLOW_DIR)/5_eco_vt.odb: $(FLOW_DIR)/eco_vt.sha
 	VT_STAGE=extract $(RUN_OPENROAD) -log $(LOGS)/5_eco_vt_extract.log flow/eco_vt.tcl
 	VT_STAGE=swap $(RUN_OPENROAD) -log $(LOGS)/5_eco_vt.log flow/eco_vt.tcl
 
+# Second round of the engineering change and its threshold swaps
+# It mends what the first round's reroute left (transition and hold misses,
+# clock pins over the clock transition limit) and routes again. ECO_ROUNDS=1
+# takes the first round's layout to the final stage.
+ECO_ROUNDS ?= 2
+ECO2_DESIGN_MARGIN ?= 20
+ECO2_HOLD_MARGIN ?= 10
+export ECO_ROUNDS
+
+$(FLOW_DIR)/eco2.sha: $(FLOW_DIR)/5_eco_vt.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN) design_margin=$(ECO2_DESIGN_MARGIN) hold_margin=$(ECO2_HOLD_MARGIN)
+
+$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sha
+	ECO_ROUND=2 ECO_MODE=shift ECO_DESIGN_MARGIN=$(ECO2_DESIGN_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	  $(RUN_OPENROAD) -log $(LOGS)/5_eco2_shift.log flow/eco.tcl
+	ECO_ROUND=2 ECO_MODE=func ECO_DESIGN_MARGIN=$(ECO2_DESIGN_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	  $(RUN_OPENROAD) -log $(LOGS)/5_eco2_func.log flow/eco.tcl
+
+$(FLOW_DIR)/eco2_vt.sha: $(FLOW_DIR)/5_eco2.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/eco_vt.tcl flow/checks.tcl $(FUNC_SDC) -- threads=$(NUM_CORES) setup_margin=$(VT_SETUP_MARGIN)
+
+$(FLOW_DIR)/5_eco2_vt.odb: $(FLOW_DIR)/eco2_vt.sha
+	ECO_ROUND=2 VT_STAGE=extract $(RUN_OPENROAD) -log $(LOGS)/5_eco2_vt_extract.log flow/eco_vt.tcl
+	ECO_ROUND=2 VT_STAGE=swap $(RUN_OPENROAD) -log $(LOGS)/5_eco2_vt.log flow/eco_vt.tcl
+
 # Fill, netlist, parasitics and final timing
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_eco_vt.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC)
+LAST_ECO := $(FLOW_DIR)/$(if $(filter 1,$(ECO_ROUNDS)),5_eco_vt.odb,5_eco2_vt.odb)
+
+$(FLOW_DIR)/final.sha: $(LAST_ECO) FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC) -- rounds=$(ECO_ROUNDS)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha
 	$(RUN_OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
@@ -274,6 +301,8 @@ grt: $(FLOW_DIR)/5_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
 eco-vt: $(FLOW_DIR)/5_eco_vt.odb
+eco2: $(FLOW_DIR)/5_eco2.odb
+eco2-vt: $(FLOW_DIR)/5_eco2_vt.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 

@@ -382,7 +382,8 @@ count (``NUM_CORES``, 8 by default).
    * - ``eco``
      - ``5_eco_shift.odb`` (scan shift hold repair with the shift
        constraints, changed nets unrouted), then ``5_eco.odb`` (slew,
-       setup and hold repair with extracted wires in ``func``, then a global
+       setup and hold repair with extracted wires in ``func``, ahead of
+       them the drivers of clock pins over 40 ps sized up, then a global
        route of the nets that either pass changed and a detailed route of
        every signal net along its guides)
      - a placement violation
@@ -392,8 +393,18 @@ count (``NUM_CORES``, 8 by default).
        from LVT to SLVT where their hold slack at FF is above 10 ps, with no
        change to the wires), ``reports/5_eco_vt_*``
      - a transition report that cannot be read
+   * - ``eco2``
+     - ``5_eco2_shift.odb`` and ``5_eco2.odb``, a second round of the
+       ``eco`` target on ``5_eco_vt.odb`` that mends what the first round's
+       route left, with 20 % slew and capacitance margin
+     - a placement violation
+   * - ``eco2-vt``
+     - ``5_eco2.spef``, then ``5_eco2_vt.odb``, the ``eco-vt`` swaps on
+       ``5_eco2.odb``
+     - a transition report that cannot be read
    * - ``final``
-     - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
+       ``5_eco2_vt.odb`` (from ``5_eco_vt.odb`` with ``ECO_ROUNDS=1``)
      - a placement violation
    * - ``gds``
      - ``6_final.gds``

@@ -528,6 +528,16 @@ reached 418 ps at global route (r24). At global route of r15's tree, 34 clock
 nets had a load over 45 ps, nearly all such upper nets of 65 to 135 um. No
 other buffer is added to a balanced tree except the macro taps below.
 
+After routing, the ECO stage sizes up the driver of every clock pin over
+40 ps at SS with the extracted wires, one step at a time and at most four
+steps (ICGx1 to ICGx5, BUFx2 to BUFx24), and adds no buffer. The target
+leaves 5 ps of the limit for the reroute that follows. On r39's routed tree
+the second ECO round sized eight drivers, among them the sidecar gate clone
+that drove its root buffer at 115.9 ps (ICGx1 to ICGx4), and the register
+arrival spread at SS fell from 77.5 to 59.9 ps before the reroute (runs
+record r40). A pin whose driver is already the largest of its kind stays
+over the target and is reported by the clock check.
+
 Clock gates sit at the leaf level. A gate drives at most 36 registers, and a
 gate whose registers fill more than one such group is cloned before the tree
 is built. The registers are split into groups of at most 36 by location, and

@@ -9,17 +9,32 @@ file mkdir $build/reports
 # of its own, since a second SDC read into one session adds to the first and
 # hid -84.6 ps of shift hold on an earlier tree stage (r13), and routes the
 # nets that either pass changed.
+#
+# The first round works on the routed layout. The second round works on the
+# layout after the first round's threshold swaps, and mends what the first
+# round's reroute left: pins over the transition limit, hold misses and clock
+# pins over the clock transition limit.
 set mode $::env(ECO_MODE)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set tag 5_eco
+  set first_input $build/5_route.odb
+} elseif {$round == 2} {
+  set tag 5_eco2
+  set first_input $build/5_eco_vt.odb
+} else {
+  error "eco: ECO_ROUND must be 1 or 2, not $round"
+}
 if {$mode eq "shift"} {
-  set input $build/5_route.odb
-  set output $build/5_eco_shift.odb
+  set input $first_input
+  set output $build/${tag}_shift.odb
 } elseif {$mode eq "func"} {
-  set input $build/5_eco_shift.odb
-  set output $build/5_eco.odb
+  set input $build/${tag}_shift.odb
+  set output $build/$tag.odb
 } else {
   error "eco: ECO_MODE must be shift or func, not $mode"
 }
-set shift_nets_file $build/5_eco_shift_nets.txt
+set shift_nets_file $build/${tag}_shift_nets.txt
 
 read_db $input
 set block [ord::get_db_block]
@@ -67,16 +82,122 @@ proc report_eco_stage {name} {
 # Nets that the shift pass unrouted keep the placement estimate.
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco_${mode}_before.spef
+write_spef $build/${tag}_${mode}_before.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/5_eco_${mode}_before.spef
+  read_spef -corner $corner $build/${tag}_${mode}_before.spef
 }
-report_eco_stage 5_eco_${mode}_before
+report_eco_stage ${tag}_${mode}_before
 
 # Record every cell before repair
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Size up the drivers of clock pins over the clock transition target
+# The specification holds every clock-tree pin to 45 ps at SS. On r39 the
+# pins over it sat below clock gate clones (x1 gates driving a root buffer
+# across the sidecar) and below the upper buffers of the output buffer's
+# entry clocks. A driver is taken one size up its ladder in each of up to
+# four rounds, and a larger cell takes more input capacitance, so the pins
+# above it are judged again in the next round. The target of 40 ps leaves
+# room for the reroute. Clock gates and buffers keep their LVT flavour.
+set clock_ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  {CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 CKINVDCx9p33 CKINVDCx10 CKINVDCx11 CKINVDCx12 CKINVDCx14 CKINVDCx16 CKINVDCx20}
+}
+proc next_clock_size {master} {
+  global clock_ladders
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ""
+  }
+  foreach ladder $clock_ladders {
+    set index [lsearch -exact $ladder $base]
+    if {$index >= 0 && $index + 1 < [llength $ladder]} {
+      return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_L
+    }
+  }
+  return ""
+}
+
+# Spread of the late clock arrival at the core_clk flops, as the clock
+# check of the project measures it (clock gates and macros left out)
+proc clock_spread {} {
+  set early ""
+  set late ""
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock] ||
+        [string match clknet_early_* [get_name [get_nets -of_objects $pin]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e9} {
+      continue
+    }
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+    if {$late eq "" || $arrival > $late} {
+      set late $arrival
+    }
+  }
+  return [format "%.1f ps (%.1f to %.1f ps)" [expr {$late - $early}] $early $late]
+}
+
+if {$mode eq "func"} {
+  set clock_target 40.0
+  set clock_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+      lappend clock_pins $pin
+    }
+  }
+  puts "eco: [llength $clock_pins] clock input pins, register arrival spread [clock_spread] at SS"
+  set clock_sized 0
+  for {set clock_round 1} {$clock_round <= 4} {incr clock_round} {
+    set drivers [dict create]
+    set over 0
+    foreach pin $clock_pins {
+      if {[get_property $pin slew_max] <= $clock_target} {
+        continue
+      }
+      incr over
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      set bigger [next_clock_size $master]
+      if {$bigger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+        puts "eco: clock driver $name $master to $bigger"
+        incr changed
+      }
+    }
+    puts "eco: clock round $clock_round, $over pins over $clock_target ps, $changed drivers sized up"
+    incr clock_sized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  puts "eco: $clock_sized clock drivers sized up, register arrival spread [clock_spread] at SS"
+
+  # Annotate the extracted wires again
+  # After replace_cell the resizer stopped on mixed parasitics (EST-0104) in
+  # repair_design. The sized cells keep their wires, so the extraction read
+  # at the start still holds.
+  if {$clock_sized} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/${tag}_${mode}_before.spef
+    }
+  }
 }
 
 # Repair slew and capacitance
@@ -89,8 +210,9 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && !$::env(ECO_REPAIR_DESIGN)} {
 # The margin of 10 % allows for the reroute: on r36e, 464 pins were over the
 # limit at SS after it, most on two-pin nets of 40 to 80 um routed on M2 to
 # M4, whose extracted capacitance came out above the estimate.
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
 if {$repair_design_step} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
 }
 
 # Size for setup within a bounded effort, then repair hold
@@ -109,7 +231,8 @@ if {$setup_moves > 0 && $mode eq "func"} {
 }
 # The hold margin of 10 ps covers the reroute's scatter: with 5 ps, six scan
 # hops of r36e ended 2.3 ps short at FF after it.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Legalize new and resized cells only
 # Cells swapped in threshold only keep their place and their wires.
@@ -197,7 +320,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode pass, $added cells added, $resized resized, $flavoured swapped in threshold, [dict size $touched] nets unrouted"
+puts "eco: round $round, $mode pass, $added cells added, $resized resized, $flavoured swapped in threshold, [dict size $touched] nets unrouted"
 
 # Route the changed nets after the func pass
 # Only the unrouted nets get new guides, and every other net keeps the
@@ -207,7 +330,7 @@ puts "eco: $mode pass, $added cells added, $resized resized, $flavoured swapped 
 # limit after the reroute of r32e against 2,443 nets repaired before it).
 if {$mode eq "func"} {
   global_route -end_incremental \
-    -congestion_report_file $build/reports/5_eco_congestion.rpt
+    -congestion_report_file $build/reports/${tag}_congestion.rpt
 
   # Route every signal net again along its guides
   # The routing stage saves its guides with the layout, so every net is
@@ -226,7 +349,7 @@ if {$mode eq "func"} {
     }
   }
   detailed_route \
-    -output_drc $build/reports/5_eco_drc.rpt \
+    -output_drc $build/reports/${tag}_drc.rpt \
     -verbose 1
 }
 check_placement -verbose

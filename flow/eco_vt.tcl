@@ -13,8 +13,19 @@ file mkdir $build/reports
 # The stage runs in two sessions. VT_STAGE=extract extracts the routed
 # layout and writes 5_eco.spef. VT_STAGE=swap reads that SPEF, since
 # extraction in the session that writes the layout drops the router's patches.
+# Each round of the engineering change is followed by its own swaps: the
+# first reads 5_eco.odb and writes 5_eco_vt.odb, the second reads 5_eco2.odb
+# and writes 5_eco2_vt.odb.
 set stage $::env(VT_STAGE)
-read_db $build/5_eco.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set tag 5_eco
+} elseif {$round == 2} {
+  set tag 5_eco2
+} else {
+  error "eco_vt: ECO_ROUND must be 1 or 2, not $round"
+}
+read_db $build/$tag.odb
 set block [ord::get_db_block]
 set_barred_cells
 set ::clock_tree_built 1
@@ -23,14 +34,14 @@ set_parasitics
 
 if {$stage eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_eco.spef
-  puts "eco_vt: wrote $build/5_eco.spef"
+  write_spef $build/$tag.spef
+  puts "eco_vt: wrote $build/$tag.spef"
   exit
 } elseif {$stage ne "swap"} {
   error "eco_vt: VT_STAGE must be extract or swap, not $stage"
 }
 foreach corner $corners {
-  read_spef -corner $corner $build/5_eco.spef
+  read_spef -corner $corner $build/$tag.spef
 }
 
 # Set the setup margin and hold guard in ps
@@ -109,7 +120,7 @@ proc try_swap {cell} {
   return 1
 }
 
-report_vt_stage 5_eco_vt_before
+report_vt_stage ${tag}_vt_before
 set swapped [dict create]
 
 # Swap the data cells of every path under the margin, round after round
@@ -143,8 +154,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 
 # Swap the drivers of pins over their transition limit
-report_check_types -max_slew -violators > $build/reports/5_eco_vt_slew_before.rpt
-set report [open $build/reports/5_eco_vt_slew_before.rpt]
+report_check_types -max_slew -violators > $build/reports/${tag}_vt_slew_before.rpt
+set report [open $build/reports/${tag}_vt_slew_before.rpt]
 set slew_report [read $report]
 close $report
 set slew_swaps 0
@@ -171,7 +182,7 @@ if {$slew_pins == 0 && [sta::max_slew_violation_count] > 0} {
   error "eco_vt: no pin read from the transition report of [sta::max_slew_violation_count] violations"
 }
 puts "eco_vt: $setup_swaps cells swapped for setup, $slew_swaps for transition at $slew_pins pins"
-report_vt_stage 5_eco_vt_after
+report_vt_stage ${tag}_vt_after
 
 # Count the SLVT share of the logic cells
 set logic 0
@@ -188,13 +199,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco_vt: SLVT %d of %d cells (%.2f %%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 
-set swaps [open $build/reports/5_eco_vt_swaps.txt w]
+set swaps [open $build/reports/${tag}_vt_swaps.txt w]
 dict for {name twin} $swapped {
   puts $swaps "$name $twin"
 }
 close $swaps
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $build/reports/5_eco_vt_setup.rpt
+  > $build/reports/${tag}_vt_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
-  > $build/reports/5_eco_vt_hold.rpt
-write_db $build/5_eco_vt.odb
+  > $build/reports/${tag}_vt_hold.rpt
+write_db $build/${tag}_vt.odb

@@ -3,7 +3,12 @@ source flow/setup.tcl
 source flow/checks.tcl
 file mkdir $build/reports
 
-read_db $build/5_eco_vt.odb
+# The layout of the last round of the engineering change
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) == 1} {
+  read_db $build/5_eco_vt.odb
+} else {
+  read_db $build/5_eco2_vt.odb
+}
 set_barred_cells
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
