@@ -476,9 +476,22 @@ Results
      - 10 and 1
      - +14.3
      - 0
+   * - ``eco2`` (r40, shift and func passes)
+     - 9 and 117
+     - +14.3 before, +6.4 after the route
+     -
+   * - ``eco2-vt`` (r40, extraction and swaps)
+     - 5 and 6
+     - +6.4
+     - 0
+   * - ``final`` and ``gds`` (r40)
+     - 11 and 1
+     - +6.4
+     - 0
 
 The rows up to ``early`` come from the first placed run with the depth script
-(runs record r04), and the rows from ``route`` on from r39, with extracted wires.
+(runs record r04), and the rows from ``route`` on from r39 and r40, with
+extracted wires.
 Timing-driven global placement takes most of the time, in the placer's
 rounds of slew and fanout repair, and other jobs shared the machine during
 these runs. Slack is taken at the slow corner with placement parasitics,

@@ -394,3 +394,12 @@ and overflow are not measured before routing.
      -
      - 0 router violations (route and ECO route)
      - 45,442 um2 (59 % of the core); 196 slew pins at SS in the flow's report; 3,972 cells added and 1,054 resized by the ECO stage, 212 threshold swaps; 27 clock pins over 45 ps at SS (worst 115.9 ps); trunk wire off M6 and M7 269.2 um
+   * - r40 r39 through a second ECO round (runs/r40_second_eco_round.rst)
+     - 5a27c47, r39's layout, ``eco2`` and ``eco2-vt`` stages of 96be2b1
+     - final stage
+     - +6.4 ps (flow's final report, extracted)
+     - 0
+     - -3.9 ps (FF, func, the same input ports into the scanner's buffers)
+     -
+     - 0 router violations (second ECO route)
+     - 45,653 um2 (59 % of the core); 165 slew pins at SS in the flow's report; 2,103 cells added and 1,107 resized by the round; 8 clock drivers sized up; 17 clock pins over 45 ps at SS (worst 64.2 ps); register spread 60.0 ps at SS; trunk wire off M6 and M7 303.9 um

@@ -10,9 +10,10 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of runs record r39 (RTL of commit 5a27c47, the hold column
-of r37 with the tree stage of commit 9712dd6, routed and taken through the
-ECO and threshold-swap stages of commit a04284d), drawn with the
+The routed layout of runs record r40 (RTL of commit 5a27c47, the hold column
+of r37 with the tree stage of commit 9712dd6, routed, taken through the ECO
+and threshold-swap stages of commit a04284d and through a second ECO round
+of commit 96be2b1), drawn with the
 `layout-picture` target's script, metals M2 (blue), M3 (green), M4 (red),
 M5 (yellow), M6 (magenta) and M7 (cyan).
 
@@ -21,17 +22,20 @@ the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
 command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
 542f1ef (r32) and the RTL of commit 5a27c47 twice, with the hold macros back
 to back (r36) and in one column facing the east strip (r39). r32, r36 and
-r39 have been taken through the ECO stage (r32e, r36e, r39). The ECO stage
-routes the layout again along the guides that the routing stage saves, and
-a stage of threshold swaps after it (`eco-vt`, commit a04284d) mends the
-last setup and transition misses by LVT to SLVT swaps that need no wire.
-On r39 the sign-off command's `slack` passes setup at every corner in both
-modes and misses hold by 1.6 ps at FF on 2 endpoints (an input port into
-the scanner's buffers), and its `electrical` finds 196 pins over the 75 ps
-transition limit at SS, against -26.1 ps of setup, -2.3 ps of hold and 464
-pins on r36e. The register arrival spread is within 80 ps at every
-corner. Clock transition (27 pins over 45 ps at SS, worst 115.9 ps), trunk
-pieces off M6 and M7, the sign-off command's routing check and the starting
+r39 have been taken through the ECO stage (r32e, r36e, r39), and r39
+through a second ECO round (r40). The ECO stage routes the layout again
+along the guides that the routing stage saves, and a stage of threshold
+swaps after it (`eco-vt`, commit a04284d) mends the last setup and
+transition misses by LVT to SLVT swaps that need no wire. The second round
+(`eco2`, commit 96be2b1) also sizes up the drivers of clock pins over
+40 ps. On r40 the sign-off command's `slack` passes setup at every corner
+in both modes (worst +6.3 ps) and misses hold by 3.0 ps at FF on 6
+endpoints behind three `din_data` ports, and its `electrical` finds 165
+pins over the 75 ps transition limit at SS, against -1.6 ps on 2 endpoints
+and 196 pins on r39. Static IR drop is within 2 % on both rails (r39). The
+register arrival spread is within 80 ps at every corner (60.0 ps at SS).
+Clock transition (17 pins over 45 ps at SS, worst 64.2 ps), trunk pieces
+off M6 and M7, the sign-off command's routing check and the starting
 utilization remain open. The die stays at the outline fixed at RTL freeze,
 308.016 x 257.040 um (core 303.696 x 252.720 um).
 
@@ -43,8 +47,10 @@ commit ff19624, routing stage of commit e27204f, built from a clean
 `build/` on 8 threads) and from r37 and r38b (the same RTL placed again
 with the hold column), at SS with placement parasitics up to the tree and
 the global router's parasitics at global route. Routed figures come from
-r39 (r38b routed with the routing stage of commit 9712dd6 and taken through
-the ECO, threshold-swap and final stages of commit a04284d on 8 threads),
+r40 (r39 through the second ECO round, its swaps and the final stage of
+commit 96be2b1 on 8 threads), r39 (r38b routed with the routing stage of
+commit 9712dd6 and taken through the ECO, threshold-swap and final stages
+of commit a04284d on 8 threads),
 r36e (r36's routed database through the ECO stage of commit 5b1fc35, then
 the final stage) and r36n (r36 through the final stage without the ECO
 stage), with extracted parasitics, from the flow's final report, the own
@@ -63,24 +69,24 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +9.7 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +14.3 ps in the flow's final report, after the threshold swaps (r39; -3.1 ps after the ECO route before them); r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r39 and r36e |
-| Hold after routing | 0 ps | -1.6 ps at FF in `func` on 2 of 57,037 endpoints (TNS -2.9 ps), input port `din_data[487]` into the scanner's input buffer, met in `shift` and at SS and TT (r39, sign-off command; the flow's final report reads -4.9 ps); r36e -2.3 ps on 6 scan hops | sign-off command's `slack` on r39 and r36e |
+| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +6.3 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +6.4 ps in the flow's final report (r40); r39 +9.7 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r40, r39 and r36e |
+| Hold after routing | 0 ps | -3.0 ps at FF in `func` on 6 of 57,037 endpoints (TNS -8.7 ps), input ports `din_data[487]`, `[510]` and `[491]` into the scanner's input buffers, met in `shift` (+4.6 ps at FF) and at SS and TT (r40); r39 -1.6 ps on 2 endpoints; r36e -2.3 ps on 6 scan hops | sign-off command's `slack` on r40, r39 and r36e |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since (the `clocks` item was stopped unfinished on r39) | sign-off run r10 |
-| Data transition | 75 ps | 196 pins over at SS, 113 at TT, 87 at FF, worst 154.7 ps, both modes (r39); r36e 464 at SS, worst 215.6 ps | sign-off command's `electrical` on r39 and r36e |
-| Clock transition | 45 ps | 27 pins over at SS (worst 115.9 ps, the input of a sidecar gate clone's root buffer), 18 at TT (77.7 ps) and 18 at FF (60.0 ps), both modes (r39); r36e 89 at SS, worst 51.9 ps | `make check-clocks` on r39 and r36e |
-| Clock skew (register arrival spread) | 80 ps | 77.5 ps at SS, 56.9 ps at TT, 46.7 ps at FF, both modes (r39); r36e 79.3 ps at SS | same |
-| Trunk segments on M6 and M7 | every segment | 370 of 7,656 off M6 and M7 (269.2 um), 515 vias and 57 patches off the stacks (r39); 536 of 7,898 (319.9 um) on r36e | `make check-trunks` on r39 and r36e |
-| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after the ECO stage's route along the saved guides (90 minutes, peak 38.4 GB) (r39); 0 on r36e and r36n | detailed route, r39, r36e and r36n |
+| Data transition | 75 ps | 165 pins over at SS, 91 at TT, 71 at FF, worst 147.9 ps, both modes (r40); r39 196 at SS; r36e 464 at SS | sign-off command's `electrical` on r40, r39 and r36e |
+| Clock transition | 45 ps | 17 pins over at SS (worst 64.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (60.1 ps) and 16 at FF (59.4 ps), both modes (r40); r39 27 at SS, worst 115.9 ps | `make check-clocks` on r40 and r39 |
+| Clock skew (register arrival spread) | 80 ps | 60.0 ps at SS, 50.6 ps at TT, 46.4 ps at FF, both modes (r40); r39 77.5 ps at SS | same |
+| Trunk segments on M6 and M7 | every segment | 408 of 7,652 off M6 and M7 (303.9 um), 552 vias and 78 patches off the stacks (r40); 370 of 7,656 (269.2 um) on r39 | `make check-trunks` on r40 and r39 |
+| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90 and 89 minutes, peak 38.9 GB) (r39, r40); 0 on r36e and r36n | detailed route, r39, r40, r36e and r36n |
 | DRC | clean | pass (162 of 806 windows) | sign-off command's `drc` on r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r39, drop map in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r39 (runs/r39_ir_drop.rst) |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r39 and r36e |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r39; 126.2 mW on r10) | sign-off command's `power` on r39 |
-| SLVT share | at most 35 % | 7.57 % of cells, no flop or clock buffer off LVT | `make check-layout` on r39 |
+| SLVT share | at most 35 % | 7.59 % of 214,087 cells, no flop or clock buffer off LVT | `make check-layout` on r40 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
-| Scan chains | 16, every chain shifts | 16 pass | `make scan-sim` on r10 |
+| Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r40 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r39 (not signed off) in 15 minutes, LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views`, runs/r39_views.rst |
-| CI time | about 20 minutes | 30 minutes (1,782 s) for the landing of de4aa5b; a clean-clone run of the 15 steps of commit 4e25f5c with an empty HOME, 4 cores per group, passed (global placement 965 s, early sign-off run 936 s) | `.ci/run`, `make ci-checks` and `make ci-flow` |
+| CI time | about 20 minutes | 32 minutes (1,932 s) for the landing of bdb96ca; a clean-clone run of `.ci/run` of commit 96be2b1 with an empty HOME passed all 15 steps in 2,225 s beside layout runs (global placement 1,235 s, early sign-off run 964 s) | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -99,7 +105,10 @@ Closed:
 - Detailed routing of the full block without a router violation (r27),
   and the ECO stage run to its end on a routed layout, both passes with no
   router violation (r32e with a full new route, r36e and r39 along the
-  saved guides), followed by threshold swaps without rerouting (r39).
+  saved guides), followed by threshold swaps without rerouting (r39), and
+  a second ECO round with its own route and swaps (r40).
+- Static IR drop within 2 % on both rails: 0.98 % on VDD and 1.04 % on VSS
+  at 132.2 mW, by the sign-off command's `power` and `ir` on r39.
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode (gated registers included
   in shift mode), threshold voltages and channel straps, trunk segments,
@@ -122,24 +131,28 @@ Closed:
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
-- Clock transition. r39 has 27 clock pins over 45 ps at SS, 18 at TT and
-  18 at FF (own clock check). The worst, 115.9 ps at SS, is the input of the
-  root buffer below one clone of the sidecar's stage clock gate, driven
-  directly by the gate. The others are upper buffers of the output buffer's
-  entry clocks (48.7 to 65.0 ps) and one split branch buffer whose input
-  net carries the copies (52.7 ps). The split of branch nets with more than
-  16 loads took the count at SS from 89 (r36e) to 27.
-- Hold. The sign-off command's `slack` passes 41 of its 42 items on r39,
-  setup at every corner in both modes included. It misses hold by 1.6 ps at
-  FF in `func` on 2 of 57,037 endpoints (TNS -2.9 ps), the input port
-  `din_data[487]` into the scanner's two input buffers (the flow's final
-  report reads -4.9 ps on three such ports). Their input delay counts from
-  a register that the tree clocks 55.6 ps ahead of the capturing registers,
-  and the ECO route took the 10 ps hold margin of the repair. A threshold
-  swap cannot mend hold, so a second ECO round with a delay cell is needed.
-- Data transition. The sign-off command's `electrical` on r39 finds 196
-  pins over 75 ps at SS, 113 at TT and 87 at FF in both modes (worst
-  154.7 ps at `wire132733/A`), against 464 at SS on r36e.
+- Clock transition. r40 has 17 clock pins over 45 ps at SS, 16 at TT and
+  16 at FF (own clock check), worst 64.2 ps at SS. They are the upper
+  buffers of the output buffer's entry clocks, one split branch buffer with
+  its copies, the first root buffer and one delay buffer, all driven by
+  BUFx24, so sizing cannot mend them and their nets must be split in the
+  tree stage. The second ECO round's driver sizing took the sidecar gate
+  clone that drove 115.9 ps on r39 from ICGx1 to ICGx4.
+- Hold. The sign-off command's `slack` passes 41 of its 42 items on r40,
+  setup at every corner in both modes included. It misses hold by 3.0 ps at
+  FF in `func` on 6 of 57,037 endpoints (TNS -8.7 ps), the ports
+  `din_data[487]`, `[510]` and `[491]` into the scanner's two input
+  buffers, whose capturing registers are clocked about 54 ps after the
+  register that their input delay counts from. The second round's hold
+  repair, which runs after its slew repair, did not see these paths failing
+  and added nothing to them. r39 read -1.6 ps on 2 endpoints.
+- Data transition. The sign-off command's `electrical` on r40 finds 165
+  pins over 75 ps at SS, 91 at TT and 71 at FF in both modes (worst
+  147.9 ps at `wire132733/A`), against 196 at SS on r39. Most are the same
+  pins as on r39. 109 of the 165 lie within 5 um of a macro, on nets whose
+  routes go round the bank macro columns (172.6 um of wire for 37.6 um
+  between the pins of the worst), which the repair's straight-wire estimate
+  does not see.
 - Routing: the detailed router ends with no violation, but the sign-off
   command's routing check listed 130 violations on M2 to M4 (end-of-line,
   corner and metal spacing, minimum width) in its first three strips of
@@ -148,20 +161,24 @@ it):
   131 in the same strip of r39's database straight after the routing stage,
   so the router's end-of-route count and its own check disagree, and the
   ECO stage does not cause the markers. The cause is not known.
-- Trunk layers: 370 short pieces (269.2 um), 515 vias and 57 patches of
-  the trunk nets stay off M6 and M7 outside the pin stacks on r39 (536,
-  800 and 99 on r36e). 259 of the pieces are on M5, 170 of them under
-  0.25 um, where the detailed router moves an M6 trunk to the next track.
-  The others lie on M2 to M4 within about 3 um of a pin stack.
+- Trunk layers: 408 short pieces (303.9 um), 552 vias and 78 patches of
+  the trunk nets stay off M6 and M7 outside the pin stacks on r40 (370,
+  515 and 57 on r39). On r39, 259 of the pieces were on M5, 170 of them
+  under 0.25 um, where the detailed router moves an M6 trunk to the next
+  track, and the others lay on M2 to M4 within about 3 um of a pin stack.
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
   command's `clocks` item was stopped unfinished on r39, after 93 minutes.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
-- CI: the landing of commit de4aa5b took 1,782 s (30 minutes) against an
-  aim of 20. A clean-clone dry run of commit 5b1fc35 with an empty HOME
-  passed all 15 steps in 1,810 s beside layout runs (global placement
-  880 s, the early sign-off run 903 s).
+- CI: the landing of commit bdb96ca took 1,932 s (32 minutes) against an
+  aim of 20. A clean-clone run of `.ci/run` of commit 96be2b1 with an empty
+  HOME passed all 15 steps in 2,225 s beside layout runs (global placement
+  1,235 s, the early sign-off run 964 s, which run one after the other).
+- Release: the hand-off views are built from r39, which is not signed off,
+  and no `make signoff` has run from a clean checkout. The stages to GDS
+  with both ECO rounds add up to more than 8 hours on 8 threads, and r37 to
+  r40 each start from the databases of an earlier run.
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
   (r33).
