@@ -160,6 +160,8 @@ Own checks on r40
    * - reserved tracks
      - pass: 0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track
 
+An excerpt of the trunk check's report is in ``runs/r40_trunk_check.txt``.
+
 The pins still over 45 ps are the upper buffers of the output buffer's
 entry clocks, the branch buffer ``clkbuf_4_15__f_core_clk`` with its
 copies, ``clkbuf_0_core_clk`` and ``delaybuf_2_core_clk``, whose drivers are
