@@ -121,14 +121,20 @@ from a worst of -3.2 ps at another endpoint and put no buffer on the port's
 path, which has the same cells on r39 and r40. The slew repair changes many
 nets, and the resizer times a net that it has changed with its placement
 estimate in place of the extracted wire, so the repair may have seen these
-paths slower than they are. That was not traced to a net. The input delay
+paths slower than they are. That was not traced to a net, but a probe
+confirms the order as the cause: in a session on r40's ``5_eco2_vt.odb``
+with its extracted SPEF and nothing else changed, ``repair_timing -hold
+-hold_margin 10`` started from ``din_data[487]`` at -3.9 ps, found 126
+endpoints under its margin and put 88 buffers in, one of them
+(``hold137247``) on the port's path, which then met hold by 13.9 ps. The
+probe's database was not routed or kept. The input delay
 of these ports counts from the register that the constraints pick near the
 mean clock arrival, ``u_fetch_unit.issue_frame[10]`` at 237.2 ps at FF in
 the flow's final report and a front register of release queue 20 at
 238.0 ps in the sign-off command's, so the flow and the sign-off command
 agree on it. The capturing registers in the scanner are clocked at about
-291 ps. The next round should repair hold ahead of the slew repair, or mend
-the port paths by a delay cell timed with the extracted wires.
+291 ps. The next round should repair hold ahead of the slew repair, on
+the extracted wires.
 
 .. code-block:: text
 

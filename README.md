@@ -145,7 +145,10 @@ it):
   buffers, whose capturing registers are clocked about 54 ps after the
   register that their input delay counts from. The second round's hold
   repair, which runs after its slew repair, did not see these paths failing
-  and added nothing to them. r39 read -1.6 ps on 2 endpoints.
+  and added nothing to them. Run alone on r40's extracted wires in a probe,
+  the same repair put a buffer on the worst port path and met it by
+  13.9 ps, so the next round repairs hold ahead of the slew repair. r39
+  read -1.6 ps on 2 endpoints.
 - Data transition. The sign-off command's `electrical` on r40 finds 165
   pins over 75 ps at SS, 91 at TT and 71 at FF in both modes (worst
   147.9 ps at `wire132733/A`), against 196 at SS on r39. Most are the same
