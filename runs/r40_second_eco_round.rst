@@ -216,7 +216,16 @@ The worst setup and hold paths of each mode at SS and FF are in
 ``runs/r40_worst_paths.txt``. The scan shift simulation passed on r40's
 final netlist (16 chains over 2,180 cycles, 1,271 s).
 
+The sign-off command's ``drc`` item passed on r40's GDS in a run of its
+own (``--only drc -j 2``, 4,219 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4219 s
+           note: the deck ran on 162 of the die's 806 windows; --seed draws others
+           note: 77130 markers lie in 17 rules that stock blocks break too, and are not judged
+
 Not run on r40: the sign-off command's routing, LVS, IR and gate-level
-checks, and the views. The sign-off command's ``clocks`` and ``drc`` items
-were started beside the others and are reported in the README as they
-stand at the commit that records them.
+checks, and the views. The sign-off command's ``clocks`` item was started
+beside the others and is reported in the README as it stands at the commit
+that records it.

@@ -77,7 +77,7 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Clock skew (register arrival spread) | 80 ps | 60.0 ps at SS, 50.6 ps at TT, 46.4 ps at FF, both modes (r40); r39 77.5 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 408 of 7,652 off M6 and M7 (303.9 um), 552 vias and 78 patches off the stacks (r40); 370 of 7,656 (269.2 um) on r39 | `make check-trunks` on r40 and r39 |
 | Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90 and 89 minutes, peak 38.9 GB) (r39, r40); 0 on r36e and r36n | detailed route, r39, r40, r36e and r36n |
-| DRC | clean | pass (162 of 806 windows) | sign-off command's `drc` on r32n and r27 (runs without `--record`) |
+| DRC | clean | pass on r40 (3 of 3 items on 162 of the die's 806 windows, 4,219 s; 77,130 markers in 17 rules that stock blocks also break are not judged by the command); pass on r32n and r27 | sign-off command's `drc` on r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r39, drop map in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r39 (runs/r39_ir_drop.rst) |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r39 and r36e |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r39; 126.2 mW on r10) | sign-off command's `power` on r39 |
