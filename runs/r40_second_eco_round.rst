@@ -226,6 +226,7 @@ own (``--only drc -j 2``, 4,219 s):
            note: 77130 markers lie in 17 rules that stock blocks break too, and are not judged
 
 Not run on r40: the sign-off command's routing, LVS, IR and gate-level
-checks, and the views. The sign-off command's ``clocks`` item was started
-beside the others and is reported in the README as it stands at the commit
-that records it.
+checks, and the views. The sign-off command's ``clocks`` item, started
+beside the others with one job, was stopped without a verdict after 125
+minutes (07:31 to 09:36), 72 of them in its audit of ``func`` at SS on one
+thread, so port register skew stays last judged on r10.

@@ -71,7 +71,7 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
 | Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +6.3 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +6.4 ps in the flow's final report (r40); r39 +9.7 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r40, r39 and r36e |
 | Hold after routing | 0 ps | -3.0 ps at FF in `func` on 6 of 57,037 endpoints (TNS -8.7 ps), input ports `din_data[487]`, `[510]` and `[491]` into the scanner's input buffers, met in `shift` (+4.6 ps at FF) and at SS and TT (r40); r39 -1.6 ps on 2 endpoints; r36e -2.3 ps on 6 scan hops | sign-off command's `slack` on r40, r39 and r36e |
-| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since (the `clocks` item was stopped unfinished on r39) | sign-off run r10 |
+| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, 72 of them in its single-threaded audit of `func` at SS | sign-off run r10 |
 | Data transition | 75 ps | 165 pins over at SS, 91 at TT, 71 at FF, worst 147.9 ps, both modes (r40); r39 196 at SS; r36e 464 at SS | sign-off command's `electrical` on r40, r39 and r36e |
 | Clock transition | 45 ps | 17 pins over at SS (worst 64.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (60.1 ps) and 16 at FF (59.4 ps), both modes (r40); r39 27 at SS, worst 115.9 ps | `make check-clocks` on r40 and r39 |
 | Clock skew (register arrival spread) | 80 ps | 60.0 ps at SS, 50.6 ps at TT, 46.4 ps at FF, both modes (r40); r39 77.5 ps at SS | same |
@@ -170,7 +170,9 @@ it):
   under 0.25 um, where the detailed router moves an M6 trunk to the next
   track, and the others lay on M2 to M4 within about 3 um of a pin stack.
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
-  command's `clocks` item was stopped unfinished on r39, after 93 minutes.
+  command's `clocks` item was stopped without a verdict on r39 after 93
+  minutes and on r40 after 125 minutes, 72 of them in its single-threaded
+  audit of `func` at SS.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
