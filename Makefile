@@ -28,7 +28,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ZIPPED_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 UNZIPPED_LIBS := $(patsubst $(KIT_LIB)/%.gz,$(FLOW_DIR)/lib/%,$(ZIPPED_LIBS))
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt final gds views check-floorplan check-floorplan-cases picture layout-picture early clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt final gds views check-floorplan check-floorplan-cases picture layout-picture early clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -147,10 +147,11 @@ ECO_REPAIR_DESIGN ?= 1
 export ECO_SETUP_MOVES ECO_REPAIR_DESIGN
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN)
+	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
 	ECO_MODE=shift $(RUN_OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
+	ECO_MODE=design $(RUN_OPENROAD) -log $(LOGS)/5_eco_design.log flow/eco.tcl
 	ECO_MODE=func $(RUN_OPENROAD) -log $(LOGS)/5_eco_func.log flow/eco.tcl
 
 # Threshold swaps on the routed database, which need no routing
@@ -164,33 +165,44 @@ $(FLOW_DIR)/5_eco_vt.odb: $(FLOW_DIR)/eco_vt.sha
 	VT_STAGE=extract $(RUN_OPENROAD) -log $(LOGS)/5_eco_vt_extract.log flow/eco_vt.tcl
 	VT_STAGE=swap $(RUN_OPENROAD) -log $(LOGS)/5_eco_vt.log flow/eco_vt.tcl
 
-# Second round of the engineering change and its threshold swaps
-# It mends what the first round's reroute left (transition and hold misses,
-# clock pins over the clock transition limit) and routes again. ECO_ROUNDS=1
-# takes the first round's layout to the final stage.
-ECO_ROUNDS ?= 2
+# Later rounds of the engineering change and their threshold swaps
+# Each mends what the previous round's reroute left (transition and hold
+# misses, clock pins over the clock transition limit) and routes again.
+# ECO_ROUNDS=1 or 2 takes that round's layout to the final stage.
+ECO_ROUNDS ?= 3
 ECO2_DESIGN_MARGIN ?= 20
 ECO2_HOLD_MARGIN ?= 10
+ECO3_DESIGN_MARGIN ?= 20
+ECO3_HOLD_MARGIN ?= 15
 export ECO_ROUNDS
 
-$(FLOW_DIR)/eco2.sha: $(FLOW_DIR)/5_eco_vt.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN) design_margin=$(ECO2_DESIGN_MARGIN) hold_margin=$(ECO2_HOLD_MARGIN)
+define eco_round
+$$(FLOW_DIR)/eco$(1).sha: $$(FLOW_DIR)/$(2) FORCE
+	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $$(FUNC_SDC) $$(SHIFT_SDC) -- threads=$$(NUM_CORES) setup_moves=$$(ECO_SETUP_MOVES) repair_design=$$(ECO_REPAIR_DESIGN) design_margin=$$(ECO$(1)_DESIGN_MARGIN) hold_margin=$$(ECO$(1)_HOLD_MARGIN)
 
-$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sha
-	ECO_ROUND=2 ECO_MODE=shift ECO_DESIGN_MARGIN=$(ECO2_DESIGN_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
-	  $(RUN_OPENROAD) -log $(LOGS)/5_eco2_shift.log flow/eco.tcl
-	ECO_ROUND=2 ECO_MODE=func ECO_DESIGN_MARGIN=$(ECO2_DESIGN_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
-	  $(RUN_OPENROAD) -log $(LOGS)/5_eco2_func.log flow/eco.tcl
+$$(FLOW_DIR)/5_eco$(1).odb: $$(FLOW_DIR)/eco$(1).sha
+	ECO_ROUND=$(1) ECO_MODE=shift ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \
+	  $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_shift.log flow/eco.tcl
+	ECO_ROUND=$(1) ECO_MODE=design ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \
+	  $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_design.log flow/eco.tcl
+	ECO_ROUND=$(1) ECO_MODE=func ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \
+	  $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_func.log flow/eco.tcl
 
-$(FLOW_DIR)/eco2_vt.sha: $(FLOW_DIR)/5_eco2.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco_vt.tcl flow/checks.tcl $(FUNC_SDC) -- threads=$(NUM_CORES) setup_margin=$(VT_SETUP_MARGIN)
+$$(FLOW_DIR)/eco$(1)_vt.sha: $$(FLOW_DIR)/5_eco$(1).odb FORCE
+	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco_vt.tcl flow/checks.tcl $$(FUNC_SDC) -- threads=$$(NUM_CORES) setup_margin=$$(VT_SETUP_MARGIN)
 
-$(FLOW_DIR)/5_eco2_vt.odb: $(FLOW_DIR)/eco2_vt.sha
-	ECO_ROUND=2 VT_STAGE=extract $(RUN_OPENROAD) -log $(LOGS)/5_eco2_vt_extract.log flow/eco_vt.tcl
-	ECO_ROUND=2 VT_STAGE=swap $(RUN_OPENROAD) -log $(LOGS)/5_eco2_vt.log flow/eco_vt.tcl
+$$(FLOW_DIR)/5_eco$(1)_vt.odb: $$(FLOW_DIR)/eco$(1)_vt.sha
+	ECO_ROUND=$(1) VT_STAGE=extract $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_vt_extract.log flow/eco_vt.tcl
+	ECO_ROUND=$(1) VT_STAGE=swap $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_vt.log flow/eco_vt.tcl
+
+eco$(1): $$(FLOW_DIR)/5_eco$(1).odb
+eco$(1)-vt: $$(FLOW_DIR)/5_eco$(1)_vt.odb
+endef
+$(eval $(call eco_round,2,5_eco_vt.odb))
+$(eval $(call eco_round,3,5_eco2_vt.odb))
 
 # Fill, netlist, parasitics and final timing
-LAST_ECO := $(FLOW_DIR)/$(if $(filter 1,$(ECO_ROUNDS)),5_eco_vt.odb,5_eco2_vt.odb)
+LAST_ECO := $(FLOW_DIR)/$(if $(filter 1,$(ECO_ROUNDS)),5_eco_vt.odb,5_eco$(ECO_ROUNDS)_vt.odb)
 
 $(FLOW_DIR)/final.sha: $(LAST_ECO) FORCE
 	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC) -- rounds=$(ECO_ROUNDS)
@@ -301,8 +313,6 @@ grt: $(FLOW_DIR)/5_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
 eco-vt: $(FLOW_DIR)/5_eco_vt.odb
-eco2: $(FLOW_DIR)/5_eco2.odb
-eco2-vt: $(FLOW_DIR)/5_eco2_vt.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 

@@ -1,17 +1,25 @@
 # Engineering change on the routed kpf_top
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/eco_slew.tcl
 file mkdir $build/reports
 
 # Run one pass a mode
 # The shift pass repairs scan shift hold on the routed layout and unroutes
-# the nets it changes. The func pass then repairs slew and hold in a session
-# of its own, since a second SDC read into one session adds to the first and
-# hid -84.6 ps of shift hold on an earlier tree stage (r13), and routes the
-# nets that either pass changed.
+# the nets it changes. The design pass then sizes clock drivers and repairs
+# slew and capacitance in a session of its own, since a second SDC read into
+# one session adds to the first and hid -84.6 ps of shift hold on an earlier
+# tree stage (r13). The func pass last repairs setup and hold on wires
+# extracted again, and routes the nets that any pass changed.
 #
-# The first round works on the routed layout. The second round works on the
-# layout after the first round's threshold swaps, and mends what the first
+# Hold is repaired in a session after the slew repair, not in the same one:
+# the slew repair re-estimates the nets it changes, and on r40 the hold
+# repair that followed it in one session saw no miss at three din_data ports
+# that ended 3.0 ps short after the reroute, while a hold repair alone on
+# r40's extracted wires mended the worst of them by 13.9 ps.
+#
+# The first round works on the routed layout. Each later round works on the
+# layout after the previous round's threshold swaps, and mends what that
 # round's reroute left: pins over the transition limit, hold misses and clock
 # pins over the clock transition limit.
 set mode $::env(ECO_MODE)
@@ -22,28 +30,34 @@ if {$round == 1} {
 } elseif {$round == 2} {
   set tag 5_eco2
   set first_input $build/5_eco_vt.odb
+} elseif {$round == 3} {
+  set tag 5_eco3
+  set first_input $build/5_eco2_vt.odb
 } else {
-  error "eco: ECO_ROUND must be 1 or 2, not $round"
+  error "eco: ECO_ROUND must be 1, 2 or 3, not $round"
 }
 if {$mode eq "shift"} {
   set input $first_input
   set output $build/${tag}_shift.odb
-} elseif {$mode eq "func"} {
+} elseif {$mode eq "design"} {
   set input $build/${tag}_shift.odb
+  set output $build/${tag}_design.odb
+} elseif {$mode eq "func"} {
+  set input $build/${tag}_design.odb
   set output $build/$tag.odb
 } else {
-  error "eco: ECO_MODE must be shift or func, not $mode"
+  error "eco: ECO_MODE must be shift, design or func, not $mode"
 }
-set shift_nets_file $build/${tag}_shift_nets.txt
+set nets_file $build/${tag}_${mode}_nets.txt
 
 read_db $input
 set block [ord::get_db_block]
 set_barred_cells
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_constraints $::env(FUNC_SDC)
-} else {
+if {$mode eq "shift"} {
   read_constraints $::env(SHIFT_SDC)
+} else {
+  read_constraints $::env(FUNC_SDC)
 }
 set_parasitics
 
@@ -79,7 +93,7 @@ proc report_eco_stage {name} {
 }
 
 # Time with extracted wires
-# Nets that the shift pass unrouted keep the placement estimate.
+# Nets that an earlier pass unrouted keep the placement estimate.
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/${tag}_${mode}_before.spef
@@ -147,7 +161,7 @@ proc clock_spread {} {
   return [format "%.1f ps (%.1f to %.1f ps)" [expr {$late - $early}] $early $late]
 }
 
-if {$mode eq "func"} {
+if {$mode eq "design"} {
   set clock_target 40.0
   set clock_pins {}
   foreach pin [get_pins -hierarchical *] {
@@ -203,7 +217,7 @@ if {$mode eq "func"} {
 # Repair slew and capacitance
 # The routing stages run without repair, so long nets still carry the
 # transitions of placement. ECO_REPAIR_DESIGN set to 0 skips this step.
-set repair_design_step [expr {$mode eq "func"}]
+set repair_design_step [expr {$mode eq "design"}]
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && !$::env(ECO_REPAIR_DESIGN)} {
   set repair_design_step 0
 }
@@ -211,7 +225,23 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && !$::env(ECO_REPAIR_DESIGN)} {
 # limit at SS after it, most on two-pin nets of 40 to 80 um routed on M2 to
 # M4, whose extracted capacitance came out above the estimate.
 set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
+# Nets whose route runs long get a buffer halfway along the route first
+# (flow/eco_slew.tcl): the repair's straight-wire estimate puts their far
+# pins at a third of their extracted transition, and on r40 it left 165 such
+# pins over the limit at SS. A larger wire estimate does not single them out:
+# at twice the resistance and capacitance a micron it caught 14 of the 165
+# and flagged 211 of 5,356 sampled pins that pass on extracted wires. A pin
+# qualifies over the repair's target with more than 20 ps gained along its
+# wire.
 if {$repair_design_step} {
+  set sdc_file [open $::env(FUNC_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp -line {^set_max_transition (\S+) \[current_design\]$} $sdc_text -> slew_limit]} {
+    error "eco: no design transition limit in $::env(FUNC_SDC)"
+  }
+  set route_target [expr {$slew_limit * (100.0 - $design_margin) / 100.0}]
+  eco_buffer_routes $route_target 20.0 [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
   repair_design -slew_margin $design_margin -cap_margin $design_margin
 }
 
@@ -232,7 +262,9 @@ if {$setup_moves > 0 && $mode eq "func"} {
 # The hold margin of 10 ps covers the reroute's scatter: with 5 ps, six scan
 # hops of r36e ended 2.3 ps short at FF after it.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {$mode ne "design"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
 
 # Legalize new and resized cells only
 # Cells swapped in threshold only keep their place and their wires.
@@ -282,13 +314,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$mode eq "shift"} {
-  set shift_nets [open $shift_nets_file w]
-  puts $shift_nets [join [lsort [dict keys $touched]] "\n"]
-  close $shift_nets
+if {$mode ne "func"} {
+  set nets [open $nets_file w]
+  puts $nets [join [lsort [dict keys $touched]] "\n"]
+  close $nets
 }
 
-# Mark the changed nets of both passes for the global router
+# Mark the changed nets of every pass for the global router
 # Its incremental mode routes the nets whose pins change while it is open,
 # and reconnecting a pin is such a change. The mode is opened only after
 # the repairs, since the resizer then stops on mixed parasitics (EST-0104)
@@ -296,15 +328,20 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
-  set shift_nets [open $shift_nets_file]
-  foreach name [split [string trim [read $shift_nets]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of the shift pass is not in the database"
+  foreach pass {shift design} {
+    set nets [open $build/${tag}_${pass}_nets.txt]
+    foreach name [split [string trim [read $nets]] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the $pass pass is not in the database"
+      }
+      dict set touched $name $net
     }
-    dict set touched $name $net
+    close $nets
   }
-  close $shift_nets
   dict for {name net} $touched {
     set iterms [$net getITerms]
     if {[llength $iterms]} {

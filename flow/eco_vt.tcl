@@ -15,15 +15,17 @@ file mkdir $build/reports
 # extraction in the session that writes the layout drops the router's patches.
 # Each round of the engineering change is followed by its own swaps: the
 # first reads 5_eco.odb and writes 5_eco_vt.odb, the second reads 5_eco2.odb
-# and writes 5_eco2_vt.odb.
+# and writes 5_eco2_vt.odb, the third the same with 5_eco3.
 set stage $::env(VT_STAGE)
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   set tag 5_eco
 } elseif {$round == 2} {
   set tag 5_eco2
+} elseif {$round == 3} {
+  set tag 5_eco3
 } else {
-  error "eco_vt: ECO_ROUND must be 1 or 2, not $round"
+  error "eco_vt: ECO_ROUND must be 1, 2 or 3, not $round"
 }
 read_db $build/$tag.odb
 set block [ord::get_db_block]
