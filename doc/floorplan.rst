@@ -381,11 +381,13 @@ count (``NUM_CORES``, 8 by default).
      -
    * - ``eco``
      - ``5_eco_shift.odb`` (scan shift hold repair with the shift
-       constraints, changed nets unrouted), then ``5_eco.odb`` (slew,
-       setup and hold repair with extracted wires in ``func``, ahead of
-       them the drivers of clock pins over 40 ps sized up, then a global
-       route of the nets that either pass changed and a detailed route of
-       every signal net along its guides)
+       constraints, changed nets unrouted), then ``5_eco_design.odb``
+       (with extracted wires in ``func``: the drivers of clock pins over
+       40 ps sized up, long routed nets buffered halfway along their route,
+       then slew and capacitance repair, changed nets unrouted), then
+       ``5_eco.odb`` (setup and hold repair on wires extracted again, a
+       global route of the nets that any pass changed and a detailed route
+       of every signal net along its guides)
      - a placement violation
    * - ``eco-vt``
      - ``5_eco.spef``, then ``5_eco_vt.odb`` (data cells on paths within
@@ -393,18 +395,20 @@ count (``NUM_CORES``, 8 by default).
        from LVT to SLVT where their hold slack at FF is above 10 ps, with no
        change to the wires), ``reports/5_eco_vt_*``
      - a transition report that cannot be read
-   * - ``eco2``
-     - ``5_eco2_shift.odb`` and ``5_eco2.odb``, a second round of the
-       ``eco`` target on ``5_eco_vt.odb`` that mends what the first round's
-       route left, with 20 % slew and capacitance margin
+   * - ``eco2``, ``eco3``
+     - ``5_eco2.odb`` and ``5_eco3.odb`` with their pass files, later
+       rounds of the ``eco`` target on the previous round's swapped layout
+       that mend what its route left, with 20 % slew and capacitance margin
+       and a hold margin of 10 ps (``eco2``) or 15 ps (``eco3``)
      - a placement violation
-   * - ``eco2-vt``
-     - ``5_eco2.spef``, then ``5_eco2_vt.odb``, the ``eco-vt`` swaps on
-       ``5_eco2.odb``
+   * - ``eco2-vt``, ``eco3-vt``
+     - ``5_eco2_vt.odb`` and ``5_eco3_vt.odb``, the ``eco-vt`` swaps on
+       each round's layout
      - a transition report that cannot be read
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
-       ``5_eco2_vt.odb`` (from ``5_eco_vt.odb`` with ``ECO_ROUNDS=1``)
+       ``5_eco3_vt.odb`` (from the first or second round's with
+       ``ECO_ROUNDS=1`` or ``2``)
      - a placement violation
    * - ``gds``
      - ``6_final.gds``

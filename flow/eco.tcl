@@ -12,11 +12,9 @@ file mkdir $build/reports
 # tree stage (r13). The func pass last repairs setup and hold on wires
 # extracted again, and routes the nets that any pass changed.
 #
-# Hold is repaired in a session after the slew repair, not in the same one:
-# the slew repair re-estimates the nets it changes, and on r40 the hold
-# repair that followed it in one session saw no miss at three din_data ports
-# that ended 3.0 ps short after the reroute, while a hold repair alone on
-# r40's extracted wires mended the worst of them by 13.9 ps.
+# Hold is repaired in the pass after the slew repair, on wires extracted
+# again. In one session with it on r40, hold repair missed three din_data
+# ports that then ended 3.0 ps short, as it judged them on re-estimated wires.
 #
 # The first round works on the routed layout. Each later round works on the
 # layout after the previous round's threshold swaps, and mends what that
@@ -225,14 +223,11 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && !$::env(ECO_REPAIR_DESIGN)} {
 # limit at SS after it, most on two-pin nets of 40 to 80 um routed on M2 to
 # M4, whose extracted capacitance came out above the estimate.
 set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 10}]
-# Nets whose route runs long get a buffer halfway along the route first
-# (flow/eco_slew.tcl): the repair's straight-wire estimate puts their far
-# pins at a third of their extracted transition, and on r40 it left 165 such
-# pins over the limit at SS. A larger wire estimate does not single them out:
-# at twice the resistance and capacitance a micron it caught 14 of the 165
-# and flagged 211 of 5,356 sampled pins that pass on extracted wires. A pin
-# qualifies over the repair's target with more than 20 ps gained along its
-# wire.
+# Buffer long routes ahead of the repair
+# On r40, 165 pins over the limit at SS read a third of their extracted
+# transition in the repair's estimate. Scaling the wire estimate up does not
+# single them out (twice the wire RC caught 14 of them and flagged 211 of
+# 5,356 sampled pins that pass).
 if {$repair_design_step} {
   set sdc_file [open $::env(FUNC_SDC)]
   set sdc_text [read $sdc_file]

@@ -1,27 +1,13 @@
-# Buffer long routed nets at the middle of their route
-# The slew repair plans its buffers on straight wires, and its estimate puts
-# the transition at the far pins of a long net close to that at the driver.
-# On r40's extracted wires, the 165 pins over the limit at SS read a third of
-# their extracted transition in the estimate (median), so the repair left
-# them as they were. They are nets whose route runs long: jogs, layer changes
-# and detours round the bank macro columns, with most of the transition
-# gained along the wire, not at the driver.
-#
-# eco_buffer_routes takes, on the extracted wires, every load pin whose
-# transition at SS is over the target and whose wire adds more than
-# min_wire_slew to the driver's transition, and puts one buffer in front of
-# those loads of a net, placed halfway along the net's global route guides
-# from the driver to the farthest of them, outside the macros. The nets it
-# changes are estimated again, so the slew repair that follows sees them.
+# Route buffers of the ECO stage
 
-# Centre of a pin's cell in database units
+# Find the centre of a pin's cell
 proc eco_pin_xy {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# True when a point lies inside a macro's outline grown by margin
+# Test a point against the macro outlines
 proc eco_in_macro {xy macros margin} {
   lassign $xy x y
   foreach box $macros {
@@ -33,7 +19,7 @@ proc eco_in_macro {xy macros margin} {
   return 0
 }
 
-# Index of the guide box nearest a point
+# Find the guide box nearest a point
 proc eco_nearest_box {boxes xy} {
   lassign $xy x y
   set best -1
@@ -53,10 +39,9 @@ proc eco_nearest_box {boxes xy} {
   return $best
 }
 
-# Path of box centres along a net's guides from one point to another
-# The guides are taken in the plane: two boxes join where they overlap or
-# abut, on one layer or through a via. Returns an empty list when the guides
-# do not join the two points.
+# Find the path of box centres along a net's guides
+# Guides are taken in the plane, where two boxes join if they overlap or
+# abut. The path is empty when the guides do not join the two points.
 proc eco_guide_path {net from to} {
   set boxes {}
   foreach guide [$net getGuides] {
@@ -75,7 +60,7 @@ proc eco_guide_path {net from to} {
     lassign $box x0 y0 x1 y1
     lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
-  # Dijkstra on the box graph with Manhattan steps between centres
+  # Search the box graph with Manhattan steps
   set distance [dict create $start 0]
   set previous [dict create]
   set open [list $start]
@@ -128,9 +113,8 @@ proc eco_guide_path {net from to} {
   return [linsert $path 0 $from]
 }
 
-# Point halfway along a path by length, away from the macros
-# From the middle, the nearest point outside every macro is taken, looking
-# first back towards the driver.
+# Find the point halfway along a path, outside the macros
+# Points nearer the driver are tried first when the middle is on a macro.
 proc eco_path_middle {path macros margin} {
   set lengths {0}
   set total 0
@@ -140,7 +124,7 @@ proc eco_path_middle {path macros margin} {
     set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
     lappend lengths $total
   }
-  # Points every tenth of the path
+  # Sample the path every twentieth
   set points {}
   for {set k 0} {$k <= 20} {incr k} {
     set at [expr {$total * $k / 20.0}]
@@ -156,7 +140,7 @@ proc eco_path_middle {path macros margin} {
     lassign [lindex $path $i] x1 y1
     set span [expr {[lindex $lengths $i] - [lindex $lengths [expr {$i - 1}]]}]
     set f [expr {$span > 0 ? ($at - [lindex $lengths [expr {$i - 1}]]) / double($span) : 0.0}]
-    # Walk the x leg first, then the y leg, as a Manhattan segment
+    # Walk the x leg, then the y leg
     set dx [expr {abs($x1 - $x0)}]
     set dy [expr {abs($y1 - $y0)}]
     set walked [expr {$f * ($dx + $dy)}]
@@ -177,6 +161,11 @@ proc eco_path_middle {path macros margin} {
   return [list [lindex $points 10] $total]
 }
 
+# Buffer the loads that a long route leaves slow
+# The resizer's straight-wire estimate puts the far pins of such a net near
+# the driver's transition, so its repair leaves them. A load qualifies over
+# the target with more than min_wire_slew gained along its wire, and one
+# buffer halfway along the net's guides drives the qualifying loads.
 proc eco_buffer_routes {target min_wire_slew buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -189,7 +178,7 @@ proc eco_buffer_routes {target min_wire_slew buffer_cell} {
   }
   set margin [expr {2 * $dbu}]
 
-  # Load pins over the target with most of it gained along the wire
+  # Collect the slow loads by net
   set groups [dict create]
   set pins_found 0
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
@@ -225,7 +214,7 @@ proc eco_buffer_routes {target min_wire_slew buffer_cell} {
     set db_net [sta::sta_to_db_net $net]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set from [eco_pin_xy $driver]
-    # The farthest load, by Manhattan distance from the driver
+    # Take the farthest load
     set far ""
     set far_distance -1
     foreach name $load_names {
