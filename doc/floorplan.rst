@@ -399,7 +399,7 @@ count (``NUM_CORES``, 8 by default).
      - ``5_eco2.odb`` and ``5_eco3.odb`` with their pass files, later
        rounds of the ``eco`` target on the previous round's swapped layout
        that mend what its route left, with 20 % slew and capacitance margin
-       and a hold margin of 10 ps (``eco2``) or 15 ps (``eco3``)
+       and a hold margin of 10 ps
      - a placement violation
    * - ``eco2-vt``, ``eco3-vt``
      - ``5_eco2_vt.odb`` and ``5_eco3_vt.odb``, the ``eco-vt`` swaps on
