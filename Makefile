@@ -28,7 +28,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ZIPPED_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 UNZIPPED_LIBS := $(patsubst $(KIT_LIB)/%.gz,$(FLOW_DIR)/lib/%,$(ZIPPED_LIBS))
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt final gds views check-floorplan check-floorplan-cases picture layout-picture early clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt final gds views check-floorplan check-floorplan-cases picture clock-picture layout-picture early clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -105,6 +105,15 @@ picture: $(FLOW_DIR)/3_gpl.odb
 	$(RUN_OPENROAD) -log $(LOGS)/draw_floorplan.log flow/draw_floorplan.tcl
 	QT_QPA_PLATFORM=offscreen klayout -b -rd shapes=$(FLOW_DIR)/floorplan_shapes.txt \
 	  -rd out=runs/floorplan.png -r scripts/draw_floorplan.py
+
+# Clock tree picture from the final database
+# CLOCK_PICTURE_DB names another routed database.
+CLOCK_PICTURE_DB ?= $(FLOW_DIR)/6_final.odb
+clock-picture: $(CLOCK_PICTURE_DB)
+	CLOCK_PICTURE_DB=$< CLOCK_PICTURE_SHAPES=$(FLOW_DIR)/clock_shapes.txt \
+	  $(RUN_OPENROAD) -log $(LOGS)/draw_clocks.log flow/draw_clocks.tcl
+	QT_QPA_PLATFORM=offscreen klayout -b -rd shapes=$(FLOW_DIR)/clock_shapes.txt \
+	  -rd out=runs/clocks.png -r scripts/draw_clocks.py
 
 # Routed layout picture from the final GDS
 layout-picture: $(FLOW_DIR)/6_final.gds
