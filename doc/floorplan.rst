@@ -405,15 +405,10 @@ count (``NUM_CORES``, 8 by default).
      - ``5_eco2_vt.odb`` and ``5_eco3_vt.odb``, the ``eco-vt`` swaps on
        each round's layout
      - a transition report that cannot be read
-   * - ``eco-hold``
-     - ``5_eco_hold.odb``, hold repair with a 6 ps margin on the last
-       round's swapped layout (``5_eco3_vt.odb``, or the first or second
-       round's with ``ECO_ROUNDS=1`` or ``2``) and its extracted wires, with
-       only the new buffers' nets routed
-     - a placement violation
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
-       ``5_eco_hold.odb``
+       ``5_eco3_vt.odb`` (from the first or second round's with
+       ``ECO_ROUNDS=1`` or ``2``)
      - a placement violation
    * - ``gds``
      - ``6_final.gds``
