@@ -492,10 +492,22 @@ Results
      - 11 and 1
      - +6.4
      - 0
+   * - ``eco3`` (r41, shift, design and func passes)
+     - 10, 14 and 113
+     - +6.8 before, +7.6 after the route
+     -
+   * - ``eco3-vt`` (r41, extraction and swaps)
+     - 4 and 5
+     - +7.6
+     - 0
+   * - ``final`` and ``gds`` (r41)
+     - 10 and 1
+     - +7.6
+     - 0
 
 The rows up to ``early`` come from the first placed run with the depth script
-(runs record r04), and the rows from ``route`` on from r39 and r40, with
-extracted wires.
+(runs record r04), and the rows from ``route`` on from r39, r40 and r41,
+with extracted wires.
 Timing-driven global placement takes most of the time, in the placer's
 rounds of slew and fanout repair, and other jobs shared the machine during
 these runs. Slack is taken at the slow corner with placement parasitics,

@@ -8,17 +8,17 @@ blocks. What the ports carry and how the block behaves at them is fixed in
 the Aflao-KPF interface, and the design behind it in the Aflao-KPF
 specification. Both are cited here by section and not repeated.
 
-The views and their figures below come from runs record r39, the RTL of
+The views and their figures below come from runs record r41, the RTL of
 commit 5a27c47 with the hold macros in one column, routed and taken through
-the ECO and threshold-swap stages. The few figures that r39 has not measured
-name their own run. That layout is **not signed off**. The sign-off command
-meets setup on it at every corner in both modes, with +9.7 ps at worst, but
-misses hold by 1.6 ps at FF on two endpoints behind the input port
-``din_data[487]``. It also finds 196 pins over the 75 ps transition limit at
-SS (113 at TT and 87 at FF), and neither its clock check nor its IR check
-has been run to the end on r39. Use these views to plan the floorplan,
-the power grid and the top-level timing budget. They will be written again
-from the signed-off layout, and any figure here can change with it.
+three rounds of the ECO stage and their threshold swaps. The few figures
+that r41 has not measured name their own run. That layout is **not signed
+off**. The sign-off command's slack check passes on it in both modes at
+every corner (setup +8.2 ps and hold +0.3 ps at worst), but its electrical
+check finds 20 pins over the 75 ps transition limit at SS and 2 at TT, and
+neither its clock check nor its IR check has been run to the end on r41.
+Use these views to plan the floorplan, the power grid and the top-level
+timing budget. They will be written again from the signed-off layout, and
+any figure here can change with it.
 
 Views
 -----
@@ -55,7 +55,7 @@ also checks the LEF against the reserved M7 tracks and the pin edges.
 The parasitics are the final stage's extraction with the kit's extraction
 rules, copied as the flow wrote them. The kit has one set of rules, so the
 three SPEF names share one file. The sign-off command wrote the same
-extraction for each corner of r39, and its files differ from this one only
+extraction for each corner of r41, and its files differ from this one only
 in the date line. The timing models were written with this SPEF at every
 corner.
 
@@ -87,7 +87,7 @@ x 226 um.
 
 .. begin pin table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r41.
 
 .. list-table:: Signal pins of the 308.016 x 257.040 um abstract
    :header-rows: 1
@@ -290,7 +290,7 @@ block's M8 straps carry the block's internal mesh and are obstructed.
 
 .. begin supply table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r41.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -333,10 +333,11 @@ brings the same voltage to every M9 strap along its whole length. Whatever the
 chip's drop budget is, your grid's drop to the block's M9 pins must fit in
 that budget less the block's share.
 
-The latest figures, in the table below, come from older layouts. Both are
-within the share, but the VSS figure is not a sign-off result. Plan the top
-level for the full 2 % until the signed-off layout has been judged on both
-rails.
+The latest figures, in the table below, come from r39, the layout before
+the second and third ECO rounds, with the sign-off command's power and IR
+checks on both rails at 132.2 mW. Both are within the share. The rounds
+since then added repair and hold buffers and left the grid
+as it was, but the drop has not been judged on r41.
 
 .. list-table:: Latest static IR drop
    :header-rows: 1
@@ -348,12 +349,11 @@ rails.
    * - ``VDD``
      - 0.98 %
      - 2 %
-     - r27, routed, sign-off command
+     - r39, routed, sign-off command
    * - ``VSS``
-     - 1.03 %
+     - 1.04 %
      - 2 %
-     - r14, the project's own analysis of the grid of commit 2be529e, with
-       the cells and the 126.2 mW of r10
+     - r39, routed, sign-off command
 
 Clocks and port timing
 ----------------------
@@ -367,7 +367,7 @@ in the run that wrote each model.
 
 .. begin timing table
 
-scripts/views_tables.py generated this table from the LEF and the timing models of runs record r39.
+scripts/views_tables.py generated this table from the LEF and the timing models of runs record r41.
 
 .. list-table:: Clock insertion delay of the rising edge (ps)
    :header-rows: 1
@@ -379,34 +379,34 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
      - Latest sink
    * - ``core_clk``
      - SS
-     - 337.1
-     - 404.6
-     - 483.5
+     - 335.0
+     - 403.9
+     - 468.1
    * - ``core_clk``
      - TT
-     - 258.2
-     - 311.1
-     - 366.5
+     - 256.6
+     - 310.6
+     - 364.0
    * - ``core_clk``
      - FF
-     - 212.4
-     - 257.0
-     - 304.7
+     - 211.1
+     - 256.6
+     - 303.8
    * - ``pcie_clk``
      - SS
-     - 139.0
-     - 155.0
-     - 171.2
+     - 139.5
+     - 155.3
+     - 171.6
    * - ``pcie_clk``
      - TT
-     - 107.8
-     - 120.5
-     - 133.8
+     - 108.2
+     - 120.7
+     - 134.1
    * - ``pcie_clk``
      - FF
-     - 90.1
-     - 100.9
-     - 112.4
+     - 90.3
+     - 101.0
+     - 112.6
 
 .. list-table:: Worst port timing of the models (ps)
    :header-rows: 1
@@ -420,21 +420,21 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``din_*``
      - ``core_clk``
      - setup
-     - 182.9
-     - 114.3
-     - 77.7
+     - 184.1
+     - 115.2
+     - 78.7
    * - ``din_*``
      - ``core_clk``
      - hold
-     - 348.1
-     - 272.7
-     - 229.2
+     - 338.3
+     - 268.8
+     - 228.1
    * - ``din_*``
      - ``core_clk``
      - clock to output at 4 fF
-     - 731.2
-     - 546.7
-     - 441.6
+     - 730.8
+     - 546.2
+     - 441.1
    * - ``din_*``
      - ``core_clk``
      - load (fF) at 75 ps output transition
@@ -444,21 +444,21 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``dout_*``
      - ``core_clk``
      - setup
-     - 123.9
-     - 76.4
-     - 54.3
+     - 119.3
+     - 72.2
+     - 50.3
    * - ``dout_*``
      - ``core_clk``
      - hold
-     - 193.4
-     - 155.8
-     - 130.7
+     - 197.2
+     - 159.1
+     - 133.6
    * - ``dout_*``
      - ``core_clk``
      - clock to output at 4 fF
      - 1017.7
-     - 762.5
-     - 614.5
+     - 762.2
+     - 614.1
    * - ``dout_*``
      - ``core_clk``
      - load (fF) at 75 ps output transition
@@ -468,21 +468,21 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``fch_req_*``
      - ``core_clk``
      - setup
-     - 68.6
+     - 72.1
      - 30.7
-     - 13.0
+     - 11.0
    * - ``fch_req_*``
      - ``core_clk``
      - hold
-     - 314.5
-     - 250.8
-     - 214.2
+     - 320.6
+     - 253.9
+     - 215.0
    * - ``fch_req_*``
      - ``core_clk``
      - clock to output at 4 fF
-     - 692.9
-     - 513.3
-     - 411.5
+     - 691.9
+     - 513.0
+     - 409.8
    * - ``fch_req_*``
      - ``core_clk``
      - load (fF) at 75 ps output transition
@@ -492,21 +492,21 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``fch_rsp_*``
      - ``core_clk``
      - setup
-     - -31.0
-     - -37.6
-     - -37.6
+     - -30.8
+     - -35.2
+     - -34.7
    * - ``fch_rsp_*``
      - ``core_clk``
      - hold
-     - 327.3
-     - 257.9
-     - 214.1
+     - 319.0
+     - 253.2
+     - 213.9
    * - ``fch_rsp_*``
      - ``core_clk``
      - clock to output at 4 fF
-     - 662.9
-     - 491.5
-     - 393.1
+     - 662.7
+     - 491.3
+     - 393.0
    * - ``fch_rsp_*``
      - ``core_clk``
      - load (fF) at 75 ps output transition
@@ -516,21 +516,21 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``db_*``
      - ``pcie_clk``
      - setup
-     - 317.8
-     - 214.9
-     - 159.3
+     - 315.9
+     - 213.5
+     - 159.2
    * - ``db_*``
      - ``pcie_clk``
      - hold
-     - 93.2
-     - 80.0
-     - 72.4
+     - 93.3
+     - 79.9
+     - 72.5
    * - ``db_*``
      - ``pcie_clk``
      - clock to output at 4 fF
      - 385.6
-     - 283.8
-     - 226.6
+     - 283.6
+     - 226.3
    * - ``db_*``
      - ``pcie_clk``
      - load (fF) at 75 ps output transition
@@ -540,27 +540,27 @@ scripts/views_tables.py generated this table from the LEF and the timing models 
    * - ``core_rst_n``
      - ``core_clk``
      - setup
-     - -278.2
-     - -217.3
-     - -178.7
+     - -278.0
+     - -217.1
+     - -178.4
    * - ``core_rst_n``
      - ``pcie_clk``
      - setup
-     - -49.1
-     - -42.8
-     - -35.9
+     - -48.9
+     - -42.5
+     - -35.5
    * - ``pcie_rst_n``
      - ``core_clk``
      - setup
-     - -293.5
-     - -227.6
-     - -185.8
+     - -293.4
+     - -227.4
+     - -185.5
    * - ``pcie_rst_n``
      - ``pcie_clk``
      - setup
-     - -64.4
-     - -53.0
-     - -43.1
+     - -64.3
+     - -52.8
+     - -42.7
 
 .. end timing table
 
@@ -578,11 +578,11 @@ side in the same way, as an input or output delay of that budget from the
 mean register arrival. The input holds are then met by the
 clock-to-output delay of your registers, because each hold in the table is
 shorter than the mean arrival at its corner. The margin is smallest on
-``din_`` at FF, where it is 27.8 ps on r39 (257.0 ps less 229.2 ps). Note
+``din_`` at FF, where it is 28.5 ps on r41 (256.6 ps less 228.1 ps). Note
 that the block's func constraints, which take your side in this way with a
-minimum delay of zero, still miss hold at FF on ``din_data[487]``, as stated
-at the start of these notes. Do not rely on the margin of ``din_`` until the
-signed-off views are out.
+minimum delay of zero, meet hold at FF on ``din_data[510]`` by only 0.3 ps
+on r41. Do not rely on more margin on ``din_`` until the signed-off views
+are out.
 
 Keep the load on each output pin below the load in the table at which the
 output transition reaches the data limit of 75 ps (Aflao-KPF specification,
@@ -651,7 +651,7 @@ Scan
 
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (r39)
+.. list-table:: Scan chains (r41)
    :header-rows: 1
 
    * - Chains
@@ -688,8 +688,8 @@ Limits of the timing models
 The models describe only the ports, with these limits:
 
 - No path inside the block. The block's own timing is judged by the
-  sign-off command, which on r39 meets setup at 800 MHz at every corner,
-  aged, and misses hold at FF as stated at the start of these notes.
+  sign-off command, which on r41 meets setup at 800 MHz and hold at every
+  corner, aged.
 - No crosstalk. Coupling capacitance counts as ground capacitance.
 - The macros have typical views only, derated by 10 % both ways.
 - Functional mode only, with ``scan_en`` and ``test_mode`` at 0. Shift

@@ -403,3 +403,12 @@ and overflow are not measured before routing.
      -
      - 0 router violations (second ECO route)
      - 45,653 um2 (59 % of the core); 165 slew pins at SS in the flow's report; 2,103 cells added and 1,107 resized by the round; 8 clock drivers sized up; 17 clock pins over 45 ps at SS (worst 64.2 ps); register spread 60.0 ps at SS; trunk wire off M6 and M7 303.9 um
+   * - r41 r40 through a third ECO round with route buffers (runs/r41_third_eco_round.rst)
+     - 5a27c47, r40's layout, ``eco3`` and ``eco3-vt`` stages of 73c9e86
+     - final stage
+     - +7.6 ps (flow's final report, extracted); +8.2 ps by the sign-off command
+     - 0
+     - -1.1 ps (FF, func, ``din_data[510]``) in the flow's report; +0.3 ps by the sign-off command
+     -
+     - 0 router violations (third ECO route)
+     - 45,721 um2 (60 % of the core); 20 slew pins at SS by the sign-off command; 669 cells added (145 route buffers, 72 hold buffers) and 57 resized by the round; 2 clock drivers sized up; 20 clock pins over 45 ps at SS (worst 66.2 ps); register spread 62.1 ps at SS; trunk wire off M6 and M7 303.7 um

@@ -10,12 +10,12 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of runs record r40 (RTL of commit 5a27c47, the hold column
+The routed layout of runs record r41 (RTL of commit 5a27c47, the hold column
 of r37 with the tree stage of commit 9712dd6, routed, taken through the ECO
-and threshold-swap stages of commit a04284d and through a second ECO round
-of commit 96be2b1), drawn with the
-`layout-picture` target's script, metals M2 (blue), M3 (green), M4 (red),
-M5 (yellow), M6 (magenta) and M7 (cyan).
+and threshold-swap stages of commit a04284d, a second ECO round of commit
+96be2b1 and a third of commit 73c9e86), drawn with the `layout-picture`
+target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
+(magenta) and M7 (cyan). `runs/clocks.png` shows its clock tree.
 
 The design is **not signed off**. Five layouts have been routed in detail:
 the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
@@ -23,21 +23,21 @@ command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
 542f1ef (r32) and the RTL of commit 5a27c47 twice, with the hold macros back
 to back (r36) and in one column facing the east strip (r39). r32, r36 and
 r39 have been taken through the ECO stage (r32e, r36e, r39), and r39
-through a second ECO round (r40). The ECO stage routes the layout again
-along the guides that the routing stage saves, and a stage of threshold
-swaps after it (`eco-vt`, commit a04284d) mends the last setup and
-transition misses by LVT to SLVT swaps that need no wire. The second round
-(`eco2`, commit 96be2b1) also sizes up the drivers of clock pins over
-40 ps. On r40 the sign-off command's `slack` passes setup at every corner
-in both modes (worst +6.3 ps) and misses hold by 3.0 ps at FF on 6
-endpoints behind three `din_data` ports, and its `electrical` finds 165
-pins over the 75 ps transition limit at SS, against -1.6 ps on 2 endpoints
-and 196 pins on r39. Static IR drop is within 2 % on both rails (r39). The
-register arrival spread is within 80 ps at every corner (60.0 ps at SS).
-Clock transition (17 pins over 45 ps at SS, worst 64.2 ps), trunk pieces
-off M6 and M7, the sign-off command's routing check and the starting
-utilization remain open. The die stays at the outline fixed at RTL freeze,
-308.016 x 257.040 um (core 303.696 x 252.720 um).
+through a second and a third ECO round (r40, r41). The ECO stage routes the
+layout again along the guides that the routing stage saves, and a stage of
+threshold swaps after it (`eco-vt`) mends the last setup and transition
+misses by LVT to SLVT swaps that need no wire. The third round (`eco3`,
+commit 73c9e86) buffers long routed nets halfway along their route before
+its slew repair and repairs hold in a pass of its own on extracted wires.
+On r41 the sign-off command's `slack` passes in both modes at every corner
+(setup +8.2 ps, hold +0.3 ps at worst), and its `electrical` finds 20 pins
+over the 75 ps transition limit at SS and 2 at TT, none at FF, against 165,
+91 and 71 on r40. Static IR drop is within 2 % on both rails (r39). The
+register arrival spread is within 80 ps at every corner (62.1 ps at SS).
+Clock transition (20 pins over 45 ps at SS, worst 66.2 ps), trunk pieces
+off M6 and M7, port register skew, the sign-off command's routing check and
+the starting utilization remain open. The die stays at the outline fixed at
+RTL freeze, 308.016 x 257.040 um (core 303.696 x 252.720 um).
 
 ## Targets and results
 
@@ -47,16 +47,16 @@ commit ff19624, routing stage of commit e27204f, built from a clean
 `build/` on 8 threads) and from r37 and r38b (the same RTL placed again
 with the hold column), at SS with placement parasitics up to the tree and
 the global router's parasitics at global route. Routed figures come from
-r40 (r39 through the second ECO round, its swaps and the final stage of
-commit 96be2b1 on 8 threads), r39 (r38b routed with the routing stage of
-commit 9712dd6 and taken through the ECO, threshold-swap and final stages
-of commit a04284d on 8 threads),
-r36e (r36's routed database through the ECO stage of commit 5b1fc35, then
-the final stage) and r36n (r36 through the final stage without the ECO
-stage), with extracted parasitics, from the flow's final report, the own
-checks and the sign-off command. Older figures come from r32e, r27n or
-r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
-(`runs/signoff.csv`).
+r41 (r40 through the third ECO round, its swaps and the final stage of
+commit 73c9e86 on 8 threads), r40 (r39 through the second ECO round of
+commit 96be2b1), r39 (r38b routed with the routing stage of commit 9712dd6
+and taken through the ECO, threshold-swap and final stages of commit
+a04284d on 8 threads), r36e (r36's routed database through the ECO stage
+of commit 5b1fc35, then the final stage) and r36n (r36 through the final
+stage without the ECO stage), with extracted parasitics, from the flow's
+final report, the own checks and the sign-off command. Older figures come
+from r32e, r27n or r10 (frozen RTL, flow of commit 35724b7) and its
+sign-off run (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,24 +69,24 @@ r10 (frozen RTL, flow of commit 35724b7) and its sign-off run
 | Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +6.3 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +6.4 ps in the flow's final report (r40); r39 +9.7 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r40, r39 and r36e |
-| Hold after routing | 0 ps | -3.0 ps at FF in `func` on 6 of 57,037 endpoints (TNS -8.7 ps), input ports `din_data[487]`, `[510]` and `[491]` into the scanner's input buffers, met in `shift` (+4.6 ps at FF) and at SS and TT (r40); r39 -1.6 ps on 2 endpoints; r36e -2.3 ps on 6 scan hops | sign-off command's `slack` on r40, r39 and r36e |
-| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, 72 of them in its single-threaded audit of `func` at SS | sign-off run r10 |
-| Data transition | 75 ps | 165 pins over at SS, 91 at TT, 71 at FF, worst 147.9 ps, both modes (r40); r39 196 at SS; r36e 464 at SS | sign-off command's `electrical` on r40, r39 and r36e |
-| Clock transition | 45 ps | 17 pins over at SS (worst 64.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (60.1 ps) and 16 at FF (59.4 ps), both modes (r40); r39 27 at SS, worst 115.9 ps | `make check-clocks` on r40 and r39 |
-| Clock skew (register arrival spread) | 80 ps | 60.0 ps at SS, 50.6 ps at TT, 46.4 ps at FF, both modes (r40); r39 77.5 ps at SS | same |
-| Trunk segments on M6 and M7 | every segment | 408 of 7,652 off M6 and M7 (303.9 um), 552 vias and 78 patches off the stacks (r40); 370 of 7,656 (269.2 um) on r39 | `make check-trunks` on r40 and r39 |
-| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90 and 89 minutes, peak 38.9 GB) (r39, r40); 0 on r36e and r36n | detailed route, r39, r40, r36e and r36n |
+| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r41, r40 and r36e |
+| Hold after routing | 0 ps | met at every corner in both modes, worst +0.3 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r41); the flow's final report reads -1.1 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r41 and r40 |
+| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 was still in its single-threaded audit of `func` at SS after four hours | sign-off run r10 |
+| Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r41, r40 and r36e |
+| Clock transition | 45 ps | 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40 |
+| Clock skew (register arrival spread) | 80 ps | 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
+| Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
+| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r40 (3 of 3 items on 162 of the die's 806 windows, 4,219 s; 77,130 markers in 17 rules that stock blocks also break are not judged by the command); pass on r32n and r27 | sign-off command's `drc` on r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r39, drop map in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r39 (runs/r39_ir_drop.rst) |
-| Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r39 and r36e |
+| Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r39; 126.2 mW on r10) | sign-off command's `power` on r39 |
-| SLVT share | at most 35 % | 7.59 % of 214,087 cells, no flop or clock buffer off LVT | `make check-layout` on r40 |
+| SLVT share | at most 35 % | 7.59 % of 214,756 cells, no flop or clock buffer off LVT | `make check-layout` on r41 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
-| Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r40 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r39 (not signed off) in 15 minutes, LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views`, runs/r39_views.rst |
-| CI time | about 20 minutes | 32 minutes (1,932 s) for the landing of bdb96ca; a clean-clone run of `.ci/run` of commit 96be2b1 with an empty HOME passed all 15 steps in 2,225 s beside layout runs (global placement 1,235 s, early sign-off run 964 s) | `.ci/run` |
+| Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r41 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r41 (not signed off), LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views` on r41, runs/r41_third_eco_round.rst |
+| CI time | about 20 minutes | 34 minutes (2,016 s) for the landing of 6f64ef8; a clean-clone run of `.ci/run` of commit 621f214 with an empty HOME passed all 15 steps in 2,164 s beside layout and sign-off runs (global placement 1,097 s, early sign-off run 1,041 s) | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -106,7 +106,10 @@ Closed:
   and the ECO stage run to its end on a routed layout, both passes with no
   router violation (r32e with a full new route, r36e and r39 along the
   saved guides), followed by threshold swaps without rerouting (r39), and
-  a second ECO round with its own route and swaps (r40).
+  a second and a third ECO round with their own routes and swaps (r40,
+  r41).
+- Setup and hold: the sign-off command's `slack` passes every item on r41,
+  in both modes at every corner (setup +8.2 ps, hold +0.3 ps at worst).
 - Static IR drop within 2 % on both rails: 0.98 % on VDD and 1.04 % on VSS
   at 132.2 mW, by the sign-off command's `power` and `ir` on r39.
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
@@ -131,31 +134,28 @@ Closed:
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
-- Clock transition. r40 has 17 clock pins over 45 ps at SS, 16 at TT and
-  16 at FF (own clock check), worst 64.2 ps at SS. They are the upper
+- Clock transition. r41 has 20 clock pins over 45 ps at SS, 16 at TT and
+  16 at FF (own clock check), worst 66.2 ps at SS. They are the upper
   buffers of the output buffer's entry clocks, one split branch buffer with
-  its copies, the first root buffer and one delay buffer, all driven by
-  BUFx24, so sizing cannot mend them and their nets must be split in the
-  tree stage. The second ECO round's driver sizing took the sidecar gate
-  clone that drove 115.9 ps on r39 from ICGx1 to ICGx4.
-- Hold. The sign-off command's `slack` passes 41 of its 42 items on r40,
-  setup at every corner in both modes included. It misses hold by 3.0 ps at
-  FF in `func` on 6 of 57,037 endpoints (TNS -8.7 ps), the ports
-  `din_data[487]`, `[510]` and `[491]` into the scanner's two input
-  buffers, whose capturing registers are clocked about 54 ps after the
-  register that their input delay counts from. The second round's hold
-  repair, which runs after its slew repair, did not see these paths failing
-  and added nothing to them. Run alone on r40's extracted wires in a probe,
-  the same repair put a buffer on the worst port path and met it by
-  13.9 ps, so the next round repairs hold ahead of the slew repair. r39
-  read -1.6 ps on 2 endpoints.
-- Data transition. The sign-off command's `electrical` on r40 finds 165
-  pins over 75 ps at SS, 91 at TT and 71 at FF in both modes (worst
-  147.9 ps at `wire132733/A`), against 196 at SS on r39. Most are the same
-  pins as on r39. 109 of the 165 lie within 5 um of a macro, on nets whose
-  routes go round the bank macro columns (172.6 um of wire for 37.6 um
-  between the pins of the worst), which the repair's straight-wire estimate
-  does not see.
+  its copies, the first root buffer and one delay buffer. Their drivers are
+  BUFx24 with 21 to 32 ps at their outputs, and the rest is gained along
+  the wires (the port buffer's 124 um trunk to the root buffer, entry clock
+  nets of five or six loads), so sizing cannot mend them and these nets
+  must be split or repeated in the tree stage.
+- Data transition. The sign-off command's `electrical` on r41 finds 20
+  pins over 75 ps at SS and 2 at TT in both modes, none at FF (worst
+  109.9 ps at `wire133254/A`), against 165, 91 and 71 on r40. The third
+  round's route buffers took out the pins whose transition grew along long
+  routes, which the slew repair's straight-wire estimate puts at a third of
+  their extracted figure. 16 of the 20 left were over on r40 with less than
+  20 ps gained along their wire, and the slew repair left them, and 2 are
+  inputs of new route buffers.
+- Hold margin. Hold is met at sign-off by 0.3 ps at FF on `din_data[510]`,
+  whose capturing register is clocked about 52 ps after the register that
+  its input delay counts from. The flow's own final report reads -1.1 ps on
+  the same path, because each round's reroute moves hold by up to about
+  11 ps on these port paths. A last hold pass that routes only its new
+  buffers' nets was tried on r41 and not finished (runs record r41).
 - Routing: the detailed router ends with no violation, but the sign-off
   command's routing check listed 130 violations on M2 to M4 (end-of-line,
   corner and metal spacing, minimum width) in its first three strips of
@@ -164,26 +164,26 @@ it):
   131 in the same strip of r39's database straight after the routing stage,
   so the router's end-of-route count and its own check disagree, and the
   ECO stage does not cause the markers. The cause is not known.
-- Trunk layers: 408 short pieces (303.9 um), 552 vias and 78 patches of
-  the trunk nets stay off M6 and M7 outside the pin stacks on r40 (370,
-  515 and 57 on r39). On r39, 259 of the pieces were on M5, 170 of them
-  under 0.25 um, where the detailed router moves an M6 trunk to the next
-  track, and the others lay on M2 to M4 within about 3 um of a pin stack.
+- Trunk layers: 411 short pieces (303.7 um), 564 vias and 74 patches of
+  the trunk nets stay off M6 and M7 outside the pin stacks on r41 (408, 552
+  and 78 on r40). On r39, 259 of the pieces were on M5, 170 of them under
+  0.25 um, where the detailed router moves an M6 trunk to the next track,
+  and the others lay on M2 to M4 within about 3 um of a pin stack.
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
   command's `clocks` item was stopped without a verdict on r39 after 93
-  minutes and on r40 after 125 minutes, 72 of them in its single-threaded
-  audit of `func` at SS.
+  minutes and on r40 after 125 minutes, and a second run of it on r40 was
+  still in its single-threaded audit of `func` at SS after four hours.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
-- CI: the landing of commit bdb96ca took 1,932 s (32 minutes) against an
-  aim of 20. A clean-clone run of `.ci/run` of commit 96be2b1 with an empty
-  HOME passed all 15 steps in 2,225 s beside layout runs (global placement
-  1,235 s, the early sign-off run 964 s, which run one after the other).
-- Release: the hand-off views are built from r39, which is not signed off,
+- CI: the landing of commit 6f64ef8 took 2,016 s (34 minutes) against an
+  aim of 20. A clean-clone run of `.ci/run` of commit 621f214 with an empty
+  HOME passed all 15 steps in 2,164 s beside layout runs (global placement
+  1,097 s, the early sign-off run 1,041 s, which run one after the other).
+- Release: the hand-off views are built from r41, which is not signed off,
   and no `make signoff` has run from a clean checkout. The stages to GDS
-  with both ECO rounds add up to more than 8 hours on 8 threads, and r37 to
-  r40 each start from the databases of an earlier run.
+  with three ECO rounds add up to well over 8 hours on 8 threads, and r37
+  to r41 each start from the databases of an earlier run.
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
   (r33).
