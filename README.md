@@ -71,7 +71,7 @@ sign-off run (`runs/signoff.csv`).
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
 | Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r41, r40 and r36e |
 | Hold after routing | 0 ps | met at every corner in both modes, worst +0.3 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r41); the flow's final report reads -1.1 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r41 and r40 |
-| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 was still in its single-threaded audit of `func` at SS after four hours | sign-off run r10 |
+| Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 took 129 minutes for its single-threaded audit of `func` at SS and was stopped 70 minutes into its audit of `shift` at SS | sign-off run r10 |
 | Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r41, r40 and r36e |
 | Clock transition | 45 ps | 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40 |
 | Clock skew (register arrival spread) | 80 ps | 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
@@ -171,8 +171,9 @@ it):
   and the others lay on M2 to M4 within about 3 um of a pin stack.
 - Port register skew was last judged on r10 (84.7 ps). The sign-off
   command's `clocks` item was stopped without a verdict on r39 after 93
-  minutes and on r40 after 125 minutes, and a second run of it on r40 was
-  still in its single-threaded audit of `func` at SS after four hours.
+  minutes and on r40 after 125 minutes. A second run of it on r40 took 129
+  minutes for its single-threaded audit of `func` at SS and was stopped 70
+  minutes into its audit of `shift` at SS, 4 hours 13 minutes in all.
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
@@ -204,7 +205,7 @@ floorplan and scan check.
 `make signoff` builds the layout to GDS and runs the sign-off command on both
 modes, then the clock check at every corner and mode, the layout check
 (threshold voltages, channel straps), the trunk check, the reserved-track
-check and the scan shift simulation through every chain. `make views` writes the hand-off views. `make model` runs the Murphi models. `make clean`
+check and the scan shift simulation through every chain. `make views` writes the hand-off views, and `make layout-picture` and `make clock-picture` draw the routed layout and its clock tree into `runs/`. `make model` runs the Murphi models. `make clean`
 removes `build/`.
 
 The tools it needs are on the machine: `signoff` (the project's sign-off
