@@ -333,11 +333,9 @@ brings the same voltage to every M9 strap along its whole length. Whatever the
 chip's drop budget is, your grid's drop to the block's M9 pins must fit in
 that budget less the block's share.
 
-The latest figures, in the table below, come from r39, the layout before
-the second and third ECO rounds, with the sign-off command's power and IR
-checks on both rails at 132.2 mW. Both are within the share. The rounds
-since then added repair and hold buffers and left the grid
-as it was, but the drop has not been judged on r41.
+The latest figures, in the table below, come from r41 with the sign-off
+command's power and IR checks on both rails at 132.2 mW. Both are within
+the share.
 
 .. list-table:: Latest static IR drop
    :header-rows: 1
@@ -349,11 +347,11 @@ as it was, but the drop has not been judged on r41.
    * - ``VDD``
      - 0.98 %
      - 2 %
-     - r39, routed, sign-off command
+     - r41, routed, sign-off command
    * - ``VSS``
      - 1.04 %
      - 2 %
-     - r39, routed, sign-off command
+     - r41, routed, sign-off command
 
 Clocks and port timing
 ----------------------

@@ -183,6 +183,17 @@ The sign-off command's ``drc`` passes on r41's GDS:
            note: the deck ran on 162 of the die's 806 windows; --seed draws others
            note: 76938 markers lie in 16 rules that stock blocks break too, and are not judged
 
+The sign-off command's ``power`` and ``ir`` pass on r41 with the same
+drop as on r39:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1097 s
+   PASS  ir           2 of 2 items passed, 1701 s
+   figures: power_mw=132.16
+   drop/VDD  pass  0.98286 % (at most 2), 6.88 mV at g_ctx_bank[2].u_ctx_bank.u_tag.u_macro (91.96, 244.08)
+   drop/VSS  pass  1.0441 % (at most 2), 7.31 mV at g_ctx_bank[2].u_ctx_bank.u_tag.u_macro (91.96, 243.696)
+
 The hand-off views were written from r41 (``make views``, 4 threads). The
 LEF check and the read-back pass, with 0 differences from the RTL's 1,616
 port bits.
@@ -199,5 +210,7 @@ Not run or not finished
   in a probe on r41, and its detailed route began with no violation, but the
   probe was killed out of memory at 35.8 GB beside the sign-off run. It is
   not part of the flow.
-- Static IR drop, the sign-off command's clock, routing and power checks and
-  its ``--record`` run were not run on r41.
+- The sign-off command's clock and routing checks and its ``--record`` run
+  were not run on r41. Its clock check ran on r40 alone for 4 hours 13
+  minutes (129 minutes of them in its audit of ``func`` at SS) and was
+  stopped in its audit of ``shift`` at SS.

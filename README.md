@@ -32,7 +32,7 @@ its slew repair and repairs hold in a pass of its own on extracted wires.
 On r41 the sign-off command's `slack` passes in both modes at every corner
 (setup +8.2 ps, hold +0.3 ps at worst), and its `electrical` finds 20 pins
 over the 75 ps transition limit at SS and 2 at TT, none at FF, against 165,
-91 and 71 on r40. Static IR drop is within 2 % on both rails (r39). The
+91 and 71 on r40. Static IR drop is within 2 % on both rails (r41). The
 register arrival spread is within 80 ps at every corner (62.1 ps at SS).
 Clock transition (20 pins over 45 ps at SS, worst 66.2 ps), trunk pieces
 off M6 and M7, port register skew, the sign-off command's routing check and
@@ -78,9 +78,9 @@ sign-off run (`runs/signoff.csv`).
 | Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
 | Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r41, r40, r32n and r27 (runs without `--record`) |
-| Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r39, drop map in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r39 (runs/r39_ir_drop.rst) |
+| Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r41, and the same on r39, drop map of r39 in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r41 and r39 |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
-| Power | no limit stated | 132.2 mW at TT on the workload run (r39; 126.2 mW on r10) | sign-off command's `power` on r39 |
+| Power | no limit stated | 132.2 mW at TT on the workload run (r41 and r39; 126.2 mW on r10) | sign-off command's `power` on r41 and r39 |
 | SLVT share | at most 35 % | 7.59 % of 214,756 cells, no flop or clock buffer off LVT | `make check-layout` on r41 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
 | Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
@@ -111,7 +111,7 @@ Closed:
 - Setup and hold: the sign-off command's `slack` passes every item on r41,
   in both modes at every corner (setup +8.2 ps, hold +0.3 ps at worst).
 - Static IR drop within 2 % on both rails: 0.98 % on VDD and 1.04 % on VSS
-  at 132.2 mW, by the sign-off command's `power` and `ir` on r39.
+  at 132.2 mW, by the sign-off command's `power` and `ir` on r41 and r39.
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode (gated registers included
   in shift mode), threshold voltages and channel straps, trunk segments,
