@@ -28,7 +28,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ZIPPED_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 UNZIPPED_LIBS := $(patsubst $(KIT_LIB)/%.gz,$(FLOW_DIR)/lib/%,$(ZIPPED_LIBS))
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt final gds views check-floorplan check-floorplan-cases picture clock-picture layout-picture early clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt eco-hold final gds views check-floorplan check-floorplan-cases picture clock-picture layout-picture early clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -213,8 +213,19 @@ $(eval $(call eco_round,3,5_eco2_vt.odb))
 # Fill, netlist, parasitics and final timing
 LAST_ECO := $(FLOW_DIR)/$(if $(filter 1,$(ECO_ROUNDS)),5_eco_vt.odb,5_eco$(ECO_ROUNDS)_vt.odb)
 
-$(FLOW_DIR)/final.sha: $(LAST_ECO) FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC) -- rounds=$(ECO_ROUNDS)
+# Last hold repair, with only the new buffers' nets routed
+ECO_LAST_HOLD_MARGIN ?= 6
+
+$(FLOW_DIR)/eco_hold.sha: $(LAST_ECO) FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/eco_hold.tcl flow/checks.tcl $(FUNC_SDC) -- threads=$(NUM_CORES) rounds=$(ECO_ROUNDS) hold_margin=$(ECO_LAST_HOLD_MARGIN)
+
+$(FLOW_DIR)/5_eco_hold.odb: $(FLOW_DIR)/eco_hold.sha
+	ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) $(RUN_OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco_hold.tcl
+
+eco-hold: $(FLOW_DIR)/5_eco_hold.odb
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_eco_hold.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha
 	$(RUN_OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl

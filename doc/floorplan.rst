@@ -405,10 +405,15 @@ count (``NUM_CORES``, 8 by default).
      - ``5_eco2_vt.odb`` and ``5_eco3_vt.odb``, the ``eco-vt`` swaps on
        each round's layout
      - a transition report that cannot be read
+   * - ``eco-hold``
+     - ``5_eco_hold.odb``, hold repair with a 6 ps margin on the last
+       round's swapped layout (``5_eco3_vt.odb``, or the first or second
+       round's with ``ECO_ROUNDS=1`` or ``2``) and its extracted wires, with
+       only the new buffers' nets routed
+     - a placement violation
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
-       ``5_eco3_vt.odb`` (from the first or second round's with
-       ``ECO_ROUNDS=1`` or ``2``)
+       ``5_eco_hold.odb``
      - a placement violation
    * - ``gds``
      - ``6_final.gds``
@@ -504,10 +509,18 @@ Results
      - 10 and 1
      - +7.6
      - 0
+   * - ``eco-hold`` (r42)
+     - 29
+     - +7.6
+     - 0
+   * - ``final`` and ``gds`` (r42)
+     - 7 and 1
+     - +7.6
+     - 0
 
 The rows up to ``early`` come from the first placed run with the depth script
-(runs record r04), and the rows from ``route`` on from r39, r40 and r41,
-with extracted wires.
+(runs record r04), and the rows from ``route`` on from r39 to r42, with
+extracted wires.
 Timing-driven global placement takes most of the time, in the placer's
 rounds of slew and fanout repair, and other jobs shared the machine during
 these runs. Slack is taken at the slow corner with placement parasitics,

@@ -579,7 +579,7 @@ shorter than the mean arrival at its corner. The margin is smallest on
 ``din_`` at FF, where it is 28.5 ps on r41 (256.6 ps less 228.1 ps). Note
 that the block's func constraints, which take your side in this way with a
 minimum delay of zero, meet hold at FF on ``din_data[510]`` by only 0.3 ps
-on r41. Do not rely on more margin on ``din_`` until the signed-off views
+on r41, and by 6.9 ps on r42, which adds two hold buffers to r41. Do not rely on more margin on ``din_`` until the signed-off views
 are out.
 
 Keep the load on each output pin below the load in the table at which the

@@ -3,15 +3,8 @@ source flow/setup.tcl
 source flow/checks.tcl
 file mkdir $build/reports
 
-# The layout of the last round of the engineering change
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-if {$rounds == 1} {
-  read_db $build/5_eco_vt.odb
-} elseif {$rounds in {2 3}} {
-  read_db $build/5_eco${rounds}_vt.odb
-} else {
-  error "final: ECO_ROUNDS must be 1, 2 or 3, not $rounds"
-}
+# The layout after the last hold repair
+read_db $build/5_eco_hold.odb
 set_barred_cells
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)

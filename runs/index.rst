@@ -412,3 +412,12 @@ and overflow are not measured before routing.
      -
      - 0 router violations (third ECO route)
      - 45,721 um2 (60 % of the core); 20 slew pins at SS by the sign-off command; 669 cells added (145 route buffers, 72 hold buffers) and 57 resized by the round; 2 clock drivers sized up; 20 clock pins over 45 ps at SS (worst 66.2 ps); register spread 62.1 ps at SS; trunk wire off M6 and M7 303.7 um
+   * - r42 r41 through the last hold pass (runs/r42_last_hold_pass.rst)
+     - 5a27c47, r41's layout, ``eco-hold`` stage of b4364c0
+     - final stage
+     - +7.6 ps (flow's final report, extracted); +8.2 ps by the sign-off command
+     - 0
+     - +5.5 ps (FF) in the flow's report; +6.9 ps by the sign-off command
+     -
+     - 0 router violations (route of the four changed nets)
+     - 2 hold buffers; 20 slew pins at SS by the sign-off command, as on r41

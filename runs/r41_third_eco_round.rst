@@ -205,11 +205,8 @@ Not run or not finished
   endpoints under the margin (79 at 10 ps on r40) and was stopped before it
   added buffers. The round ran with 10 ps.
 - The flow's own final report reads hold at -1.1 ps on ``din_data[510]``,
-  where the sign-off command reads +0.3 ps. A last hold pass that routes only
-  its new buffers' nets found 2 buffers for ``din_data[510]`` and ``[487]``
-  in a probe on r41, and its detailed route began with no violation, but the
-  probe was killed out of memory at 35.8 GB beside the sign-off run. It is
-  not part of the flow.
+  where the sign-off command reads +0.3 ps. The last hold pass of r42 mends
+  it (runs record r42).
 - The sign-off command's clock and routing checks and its ``--record`` run
   were not run on r41. Its clock check ran on r40 alone for 4 hours 13
   minutes (129 minutes of them in its audit of ``func`` at SS) and was

@@ -1,0 +1,83 @@
+# Last hold repair on the routed kpf_top
+source flow/setup.tcl
+source flow/checks.tcl
+file mkdir $build/reports
+
+# Read the last round's layout with its extracted wires
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set tag [expr {$rounds == 1 ? "5_eco" : "5_eco$rounds"}]
+read_db $build/${tag}_vt.odb
+set block [ord::get_db_block]
+set_barred_cells
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitics
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/$tag.spef
+}
+puts [format "eco_hold: before, setup WNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [worst_slack -corner slow -max] [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+
+# Repair the few hold misses that the last reroute left
+# A round's reroute moves hold slack by up to about 11 ps (din_data[510] on
+# r41, +10.0 ps before it and -1.1 ps after). Here only the new buffers'
+# nets are routed, and every other wire stays. The router's pass over the
+# whole layout still takes about 38 GB.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+
+# Legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute the nets of changed cells
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco_hold: $added hold buffers, [dict size $touched] nets to route"
+
+# Route the changed nets only
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+dict for {name net} $touched {
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/5_eco_hold_drc.rpt -verbose 1
+check_placement -verbose
+write_db $build/5_eco_hold.odb

@@ -23,16 +23,18 @@ command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
 542f1ef (r32) and the RTL of commit 5a27c47 twice, with the hold macros back
 to back (r36) and in one column facing the east strip (r39). r32, r36 and
 r39 have been taken through the ECO stage (r32e, r36e, r39), and r39
-through a second and a third ECO round (r40, r41). The ECO stage routes the
+through a second and a third ECO round (r40, r41) and a last hold pass
+(r42). The ECO stage routes the
 layout again along the guides that the routing stage saves, and a stage of
 threshold swaps after it (`eco-vt`) mends the last setup and transition
 misses by LVT to SLVT swaps that need no wire. The third round (`eco3`,
 commit 73c9e86) buffers long routed nets halfway along their route before
-its slew repair and repairs hold in a pass of its own on extracted wires.
-On r41 the sign-off command's `slack` passes in both modes at every corner
-(setup +8.2 ps, hold +0.3 ps at worst), and its `electrical` finds 20 pins
-over the 75 ps transition limit at SS and 2 at TT, none at FF, against 165,
-91 and 71 on r40. Static IR drop is within 2 % on both rails (r41). The
+its slew repair and repairs hold in a pass of its own on extracted wires,
+and the last hold pass (`eco-hold`) adds hold buffers and routes only their
+nets. On r42 the sign-off command's `slack` passes in both modes at every
+corner (setup +8.2 ps, hold +6.9 ps at worst), and its `electrical` finds
+20 pins over the 75 ps transition limit at SS and 2 at TT, none at FF,
+against 165, 91 and 71 on r40. Static IR drop is within 2 % on both rails (r41). The
 register arrival spread is within 80 ps at every corner (62.1 ps at SS).
 Clock transition (20 pins over 45 ps at SS, worst 66.2 ps), trunk pieces
 off M6 and M7, port register skew, the sign-off command's routing check and
@@ -47,8 +49,9 @@ commit ff19624, routing stage of commit e27204f, built from a clean
 `build/` on 8 threads) and from r37 and r38b (the same RTL placed again
 with the hold column), at SS with placement parasitics up to the tree and
 the global router's parasitics at global route. Routed figures come from
-r41 (r40 through the third ECO round, its swaps and the final stage of
-commit 73c9e86 on 8 threads), r40 (r39 through the second ECO round of
+r42 (r41 through the last hold pass of commit b4364c0 and the final stage,
+sign-off `slack` and `electrical` only), r41 (r40 through the third ECO round, its
+swaps and the final stage of commit 73c9e86 on 8 threads), r40 (r39 through the second ECO round of
 commit 96be2b1), r39 (r38b routed with the routing stage of commit 9712dd6
 and taken through the ECO, threshold-swap and final stages of commit
 a04284d on 8 threads), r36e (r36's routed database through the ECO stage
@@ -69,14 +72,14 @@ sign-off run (`runs/signoff.csv`).
 | Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
 | Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r41, r40 and r36e |
-| Hold after routing | 0 ps | met at every corner in both modes, worst +0.3 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r41); the flow's final report reads -1.1 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r41 and r40 |
+| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r42, r41, r40 and r36e |
+| Hold after routing | 0 ps | met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r42, r41 and r40 |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 took 129 minutes for its single-threaded audit of `func` at SS and was stopped 70 minutes into its audit of `shift` at SS | sign-off run r10 |
-| Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r41, r40 and r36e |
+| Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r42, r41, r40 and r36e |
 | Clock transition | 45 ps | 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40 |
 | Clock skew (register arrival spread) | 80 ps | 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
-| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
+| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r41, r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r41, and the same on r39, drop map of r39 in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r41 and r39 |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
@@ -108,8 +111,9 @@ Closed:
   saved guides), followed by threshold swaps without rerouting (r39), and
   a second and a third ECO round with their own routes and swaps (r40,
   r41).
-- Setup and hold: the sign-off command's `slack` passes every item on r41,
-  in both modes at every corner (setup +8.2 ps, hold +0.3 ps at worst).
+- Setup and hold: the sign-off command's `slack` passes every item on r42,
+  in both modes at every corner (setup +8.2 ps, hold +6.9 ps at worst), and
+  on r41 (hold +0.3 ps) before the last hold pass.
 - Static IR drop within 2 % on both rails: 0.98 % on VDD and 1.04 % on VSS
   at 132.2 mW, by the sign-off command's `power` and `ir` on r41 and r39.
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
@@ -150,12 +154,6 @@ it):
   their extracted figure. 16 of the 20 left were over on r40 with less than
   20 ps gained along their wire, and the slew repair left them, and 2 are
   inputs of new route buffers.
-- Hold margin. Hold is met at sign-off by 0.3 ps at FF on `din_data[510]`,
-  whose capturing register is clocked about 52 ps after the register that
-  its input delay counts from. The flow's own final report reads -1.1 ps on
-  the same path, because each round's reroute moves hold by up to about
-  11 ps on these port paths. A last hold pass that routes only its new
-  buffers' nets was tried on r41 and not finished (runs record r41).
 - Routing: the detailed router ends with no violation, but the sign-off
   command's routing check listed 130 violations on M2 to M4 (end-of-line,
   corner and metal spacing, minimum width) in its first three strips of
@@ -181,7 +179,8 @@ it):
   aim of 20. A clean-clone run of `.ci/run` of commit 621f214 with an empty
   HOME passed all 15 steps in 2,164 s beside layout runs (global placement
   1,097 s, the early sign-off run 1,041 s, which run one after the other).
-- Release: the hand-off views are built from r41, which is not signed off,
+- Release: the hand-off views are built from r41, which is not signed off
+  and differs from r42 by two hold buffers,
   and no `make signoff` has run from a clean checkout. The stages to GDS
   with three ECO rounds add up to well over 8 hours on 8 threads, and r37
   to r41 each start from the databases of an earlier run.
