@@ -24,15 +24,17 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# Aging adds 5% to every late cell, clock cells included, so that the launch
-# clock of a setup check is aged as well as its data path. One derate serves
-# both checks, so the capture clock of a hold check is aged too. That makes
-# hold stricter than the unaged check that the specification asks for, and
-# the stricter check is kept.
-set_timing_derate -late 1.10 -cell_delay
-# The macros have only a typical view, so they take 10% both ways.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+# Aging multiplies every late cell by 1.05 on top of variation, clock cells
+# included, so that the launch clock of a setup check is aged as well as its
+# data path. One derate serves both checks, so the capture clock of a hold
+# check is aged too. That makes hold stricter than the unaged check that the
+# specification asks for, and the stricter check is kept.
+set_timing_derate -late 1.1025 -cell_delay
+# Set the macros' whole factor here, because a library cell derate replaces
+# the design derate. Their views are typical only, so they take a further
+# 10% both ways, on top of variation and, late, aging.
+set_timing_derate -early 0.855 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.21275 -cell_delay [get_lib_cells */fakeram*]
 
 # Transition limits
 set_max_transition 75 [current_design]

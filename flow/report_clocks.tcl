@@ -136,10 +136,9 @@ foreach clock [lsort [dict keys $network]] {
   puts "report_clocks: $clock [llength $pins] pins, worst [format %.1f $worst] ps, [llength $over] over $limit ps"
 }
 
-# Spread of the late clock arrival at the flop clock pins
-# Clock gates are left out, since the gating check times their enable, and so
-# are the macros, which the tree clocks early on purpose. Comparing late
-# arrivals keeps the derates out of the spread. A flop that the rising edge
+# Spread of the late clock arrival at the register clock pins, macros included
+# Clock gates are left out, since the gating check times their enable.
+# Comparing late arrivals keeps the derates out of the spread. A flop that the rising edge
 # does not reach has no arrival and is listed apart. The flops that the tree
 # stage clocks early through clknet_early_* nets form a group of their own,
 # so that their offset from the rest is measured and not lost in the spread.
@@ -147,8 +146,7 @@ set arrivals [dict create]
 set unclocked [dict create]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock] ||
-      ![sta::is_clock $pin]} {
+  if {[string match ICG* [get_property $cell ref_name]] || ![sta::is_clock $pin]} {
     continue
   }
   set clock [get_name [lindex [get_property $pin clocks] 0]]

@@ -5,6 +5,7 @@ module db_ingress
 (
   input  logic                  core_clk,
   input  logic                  pcie_clk,
+  input  logic                  core_rst_n,
   input  logic                  core_side_rst_n,
   input  logic                  pcie_side_rst_n,
 
@@ -15,6 +16,7 @@ module db_ingress
 
   // Slot table
   output logic [QUEUES-1:0]     slot_valid,
+  output logic [QUEUES-1:0]     slot_stale,
   output logic [QUEUES*16-1:0]  slot_producer
 );
 
@@ -48,6 +50,19 @@ module db_ingress
       slot_valid <= '0;
     end else if (record_valid) begin
       slot_valid[record_slot] <= 1'b1;
+    end
+  end
+
+  // Mark every slot stale at a PCIe reset until its next record
+  // A core reset alone clears the stale bits, since it clears the held
+  // descriptors as well.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      slot_stale <= '0;
+    end else if (!core_side_rst_n) begin
+      slot_stale <= '1;
+    end else if (record_valid) begin
+      slot_stale[record_slot] <= 1'b0;
     end
   end
 

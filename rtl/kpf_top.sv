@@ -48,6 +48,7 @@ module kpf_top
 
   // Doorbell table
   logic [QUEUES-1:0]       slot_valid;
+  logic [QUEUES-1:0]       slot_stale;
   logic [QUEUES*16-1:0]    slot_producer;
 
   // Scanner
@@ -187,12 +188,14 @@ module kpf_top
   db_ingress u_db_ingress (
     .core_clk(core_clk),
     .pcie_clk(pcie_clk),
+    .core_rst_n(rst_n),
     .core_side_rst_n(doorbell_core_rst_n),
     .pcie_side_rst_n(doorbell_pcie_rst_n),
     .db_valid(db_valid),
     .db_data(db_data),
     .db_ready(db_ready),
     .slot_valid(slot_valid),
+    .slot_stale(slot_stale),
     .slot_producer(slot_producer)
   );
 
@@ -452,6 +455,7 @@ module kpf_top
     .slot_enable(slot_enable),
     .slot_pd(slot_pd),
     .slot_valid(slot_valid),
+    .slot_stale(slot_stale),
     .slot_producer(slot_producer),
     .slot_busy(slot_busy),
     .release_idle(release_idle),

@@ -21,6 +21,7 @@ module release_queues
   input  logic [KW_ENTRIES-1:0]    entry_ready,
   input  logic [QUEUES-1:0]        slot_enable,
   input  logic [QUEUES-1:0]        slot_valid,
+  input  logic [QUEUES-1:0]        slot_stale,
   input  logic [QUEUES*16-1:0]     slot_producer,
   input  logic [QUEUES*16-1:0]     slot_pd,
 
@@ -89,24 +90,33 @@ module release_queues
   logic                     link_valid;
   logic [HOLD_ID_BITS-1:0]  link_row;
 
+  localparam logic [1:0]    SETTLE_CYCLES = 2'd3;
+
+  logic [QUEUES-1:0]        accepted;
+  logic [1:0]               quiet [QUEUES];
+  logic [QUEUES-1:0]        settled;
+  logic [QUEUES-1:0]        stale_ready;
+  logic [QUEUES-1:0]        head_stale;
+
   logic [FRONT_BITS-1:0]    selected;
   logic [15:0]              selected_pd;
   logic                     pick_clk;
 
-  // Release at once for a disabled slot, else on keys and doorbell
+  // Release at once for a disabled or stale slot, else on keys and doorbell
   function automatic logic descriptor_ready(
     input logic [20:0]            binding,
     input logic [15:0]            wqe,
     input logic [63:0]            entries,
     input logic                   enabled,
     input logic                   doorbell_valid,
+    input logic                   stale,
     input logic [15:0]            producer
   );
     logic        keys_ready;
     logic [15:0] distance;
     keys_ready = (~binding[18] | entries[binding[5:0]]) & (~binding[19] | entries[binding[11:6]]) & (~binding[20] | entries[binding[17:12]]);
     distance = producer - wqe;
-    return ~enabled | (keys_ready & doorbell_valid & (distance != 16'd0) & ~distance[15]);
+    return ~enabled | stale | (keys_ready & doorbell_valid & (distance != 16'd0) & ~distance[15]);
   endfunction
 
   // Keep the lowest set bit, with a log-depth prefix OR to keep the pick short
@@ -149,13 +159,37 @@ module release_queues
 
   assign staged_enable = |(slot_enable & staged_here);
   assign staged_doorbell = |(slot_valid & staged_here);
-  assign staged_ready = descriptor_ready(staged_record[20:0], staged_record[RECORD_BITS-1 -: 16], ready_entries, staged_enable, staged_doorbell, staged_producer);
+  assign staged_ready = descriptor_ready(staged_record[20:0], staged_record[RECORD_BITS-1 -: 16], ready_entries, staged_enable, staged_doorbell, 1'b0, staged_producer);
+
+  // Count the cycles since each queue last took a descriptor. A stale slot
+  // releases its descriptors with S[120] set, but only once it has taken none
+  // for three cycles, because a record sent ahead of a descriptor can still
+  // be in the doorbell FIFO when the descriptor reaches its queue.
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_settle
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accepted[queue] <= 1'b0;
+        quiet[queue] <= SETTLE_CYCLES;
+      end else begin
+        accepted[queue] <= insert_valid & (insert_queue == 5'(queue));
+        if (accepted[queue]) begin
+          quiet[queue] <= '0;
+        end else if (quiet[queue] != SETTLE_CYCLES) begin
+          quiet[queue] <= quiet[queue] + 2'd1;
+        end
+      end
+    end
+
+    assign settled[queue] = ~accepted[queue] & (quiet[queue] == SETTLE_CYCLES);
+  end
+
+  assign stale_ready = slot_enable & slot_stale & settled;
 
   // Readiness of the first two descriptors, a staged one from its register
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      front0_ready[queue] = front0_staged[queue] ? staged_ready : front0_valid[queue] & descriptor_ready(front0[queue][20:0], front0[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], slot_producer[queue*16 +: 16]);
-      front1_ready[queue] = front1_staged[queue] ? staged_ready : front1_valid[queue] & descriptor_ready(front1[queue][20:0], front1[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], slot_producer[queue*16 +: 16]);
+      front0_ready[queue] = front0_staged[queue] ? staged_ready : front0_valid[queue] & descriptor_ready(front0[queue][20:0], front0[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], slot_producer[queue*16 +: 16]);
+      front1_ready[queue] = front1_staged[queue] ? staged_ready : front1_valid[queue] & descriptor_ready(front1[queue][20:0], front1[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], slot_producer[queue*16 +: 16]);
     end
   end
 
@@ -269,7 +303,9 @@ module release_queues
         front2_staged[queue] <= 1'b0;
         rest_valid[queue] <= 1'b0;
         head_ready[queue] <= 1'b0;
+        head_stale[queue] <= 1'b0;
       end else begin
+        head_stale[queue] <= stale_ready[queue];
         if (pick_here) begin
           front0_valid[queue] <= front1_valid[queue] | insert_here;
           front1_valid[queue] <= third_valid | (front1_valid[queue] & insert_here);
@@ -412,7 +448,7 @@ module release_queues
     pick_slot <= selected[FRONT_BITS-1 -: HOLD_ID_BITS];
     pick_record <= selected[RECORD_BITS-1:0];
     pick_pd <= selected_pd;
-    pick_enabled <= |(slot_enable & grant);
+    pick_enabled <= |(slot_enable & ~head_stale & grant);
   end
 
   assign slot_busy = front0_valid;

@@ -55,7 +55,7 @@ reason = "Gray-coded pointers of the doorbell FIFO"
 # doorbell FIFO words
 [[crossing]]
 scheme = "qualified"
-from = ["u_db_ingress.*"]
+from = ["u_db_ingress.u_fifo.storage*"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 # scan chains, stitched after global placement
