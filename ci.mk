@@ -12,9 +12,9 @@ CI_FLOW_CORES ?= 8
 test:
 	$(PYTHON) -m pytest -q tests
 
-# Testbench on the RTL, with the lock and the design description
+# Testbench and its coverage on the RTL, with the lock and the design description
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(NUM_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff-bench -j $(NUM_CORES)
 
 # Mutants drawn over the RTL
 mutants:

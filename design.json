@@ -72,12 +72,12 @@
       "+test=backpressure +seed=5",
       "+test=review_fence,review_slots,fence_entries,idle_write",
       "+test=replacement,pick_insert,held_invalidate,flush_held_invalidate",
-      "+test=doorbell +seed=2",
+      "+test=doorbell,disable_behind_window,disable_behind_hold,disable_behind_fence,disable_behind_idle,stale_judgement +seed=2",
       "+test=config +seed=4",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=backpressure +seed=11",
-      "+test=resets +seed=6"
+      "+test=resets,stale_judgement +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

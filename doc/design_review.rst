@@ -93,8 +93,8 @@ named by their ``+test`` plusarg.
        PCIe reset was lost.
      - high
      - Every slot has a valid bit that either reset clears, a slot releases
-       nothing before its first doorbell, and the host rings every active
-       slot again.
+       no descriptor without ``S[120]`` before its first doorbell, and the
+       host rings every active slot again.
      - ``+test=doorbell`` (core reset with slot 3 at 0x9C50, then 0x9C60 held,
        and a PCIe reset in each PCIe cycle of a record's crossing),
        ``test_core_reset_clears_slots_and_held_descriptors``
@@ -122,10 +122,9 @@ named by their ``+test`` plusarg.
      - high
      - The four hold macros stand in one column and face the east strip
        (24 um, at least 20 um), which holds the read select and the hold
-       buffers. The hold macros are clocked about 30 ps early. Up to r36 the
-       two banks stood back to back, each with a channel of at least 20 um,
-       and that plan was replaced because of the nets that crossed the group
-       (B6).
+       buffers. Up to r36 the two banks stood back to back, each with a
+       channel of at least 20 um, and that plan was replaced because of the
+       nets that crossed the group (B6).
      - trial run through the clock tree and hold repair on the back-to-back
        plan (channel density, displacement, overflow, buffers per macro
        input, hold slack at the macros), channel width of the floorplan check
@@ -180,15 +179,22 @@ named by their ``+test`` plusarg.
      - assertion in the hold wrapper (no slot read before its write) in every
        run, ``+test=review_fence`` with a merged key that is already ready
    * - C2
-     - After a PCIe reset a slot's descriptors wait for a doorbell that does
-       not come, and a write to that slot waited for it to empty, which
-       blocked the whole input stream.
+     - After a PCIe reset a slot's descriptors waited for a doorbell that
+       need not come. The window entries, fence rows, hold slots and idle
+       condition that they held stopped any packet at the head of the input
+       buffer that needed one of them, so a disable standing behind that
+       packet, behind any number of packets (thirteen in the hold-slot
+       case), never reached P1, and the input stopped for good.
      - high
-     - A write that clears the enable bit never waits. It releases the slot's
-       descriptors at once with ``S[120]`` set, and their window entries stay
-       until their reads return.
-     - ``+test=review_slots`` (PCIe reset, then slot disabled while holding
-       descriptors), ``test_disable_releases_unrung_slot``
+     - A PCIe reset marks every slot stale until its next doorbell record.
+       The descriptors of a stale slot leave at once with ``S[120]`` set, as
+       for a disabled slot, judged only after the slot has taken no
+       descriptor for three cycles. A disable never waits.
+     - ``+test=disable_behind_window``, ``+test=disable_behind_hold``,
+       ``+test=disable_behind_fence`` and ``+test=disable_behind_idle``
+       (one for each resource), ``+test=review_slots`` (PCIe reset, then
+       slot disabled while holding descriptors),
+       ``test_disable_releases_unrung_slot``
    * - C3
      - The fence dropped at release, so the refetch could reach memory before
        the execution engine had carried out the invalidate, and the old
@@ -202,9 +208,10 @@ named by their ``+test`` plusarg.
      - No check covered the aged slow corner. A path of 1.120 ns cell delay
        passes with OCV by 36 ps and fails with aging by 23 ps.
      - high
-     - Both SDCs derate every late cell by 1.10 (OCV and aging), the launch
-       clock's cells included, so the sign-off command's setup check at SS on
-       the final layout is the aged check. No second timing check is written.
+     - Both SDCs derate every late cell by 1.1025 (1.05 OCV x 1.05 aging),
+       the launch clock's cells included, so the sign-off command's setup
+       check at SS on the final layout is the aged check. No second timing
+       check is written.
      - ``signoff`` slack at SS in ``make signoff``
    * - C5
      - The LEF view carried the M7 blockage, so it blocked the tracks reserved

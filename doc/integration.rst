@@ -615,7 +615,9 @@ on ``db_`` before the descriptor is presented on ``din_``. The block compares
 the producer index only to catch a descriptor that overtakes its doorbell
 through the crossing FIFO. A descriptor whose doorbell was never sent stays
 in the block and holds its window entries, so the compare is not flow
-control (Aflao-KPF interface, section Release).
+control. After a PCIe reset such a descriptor is released with ``S[120]``
+set instead, and the same order keeps a descriptor that follows its record
+from being taken as stale (Aflao-KPF interface, section Release).
 
 The fetch partner must keep the ordering rule of a local invalidate
 (Aflao-KPF design review, case C3). Once a LOCAL_INV has left on ``dout_``,
@@ -625,6 +627,13 @@ the engine has carried it out, so the partner has to hold back such reads
 until the engine's update of the context has reached memory. The rule and
 the fence behind it are given in the Aflao-KPF interface, section LOCAL_INV,
 and the Aflao-KPF specification, section Integration rules.
+
+In translate mode, a descriptor accepted before a flush still reads
+contexts through the translations cached before the flush, also for its
+refetch after a LOCAL_INV. Such a refetch can read the old frame of a moved
+context. After you change the page table, keep each moved context's old
+copy as current as its new one, invalidates included, until the flush that
+follows the change has been accepted.
 
 A fence, an invalidate and a flush act within one instance. If the two ports
 share a key table in memory, a LOCAL_INV through one port leaves the old
@@ -637,12 +646,12 @@ Configuration and flush
 Registers are written, and the caches flushed, by packets on ``din_``, in
 stream order with the descriptors. A write that changes ``KEY_TABLE_BASE``,
 ``PAGE_TABLE_BASE`` or ``MODE`` waits until the block is idle, and a flush
-holds the input for about 260 cycles while the caches are swept. After a
-core reset, write the base registers and ``MODE`` first and then each
-slot's ``SLOT_CONFIG``, before the first descriptor. Use a flush when many
-contexts change at once, for example when the key table is rewritten, and a
-LOCAL_INV for a single key. The formats and the waiting rules are in the
-Aflao-KPF interface, sections Configuration packet, Registers and Flush.
+holds the input while the caches are swept. After a core reset, write the base
+registers and ``MODE`` first and then each slot's ``SLOT_CONFIG``, before the
+first descriptor. Use a flush when many contexts change at once, for example
+when the key table is rewritten, and a LOCAL_INV for a single key. The formats
+and the waiting rules are in the Aflao-KPF interface, sections Configuration
+packet, Registers and Flush.
 
 Scan
 ----
@@ -672,13 +681,18 @@ Aging
 -----
 
 The timing assumes a long life. Both SDCs derate every late cell delay by
-1.10 (5 % on-chip variation and 5 % aging), clock cells included, every late
-net by 1.05, and every early cell and net by 0.95, with 0.90 and 1.10 on the
-macros, whose views are typical only. The timing models carry these derates
-at every corner, folded into their delays, so do not derate the block's arcs
-again. Derate your own cells in the same way, so that the two halves of each
-port path age alike. Hold inside the block is checked with the aged clock,
-which is stricter than an unaged check.
+1.1025 (1.05 for on-chip variation times 1.05 for aging), clock cells
+included, every late net by 1.05, and every early cell and net by 0.95. The
+macros, whose views are typical only, take 1.21275 late (1.10 x 1.05 x 1.05)
+and 0.855 early (0.90 x 0.95). The timing models carry the derates of the
+constraints that they were written with, folded into their delays, so do not
+derate the block's arcs again. Derate your own cells in the same way, so
+that the two halves of each port path age alike. Hold inside the block is
+checked with the aged clock, which is stricter than an unaged check.
+
+Note that the models of r41 and the sign-off slack of r41 and r42 were
+obtained with a late cell derate of 1.10 and with 1.10 late and 0.90 early on
+the macros. The factors above take effect with the next layout run.
 
 Limits of the timing models
 ---------------------------
@@ -689,7 +703,8 @@ The models describe only the ports, with these limits:
   sign-off command, which on r41 meets setup at 800 MHz and hold at every
   corner, aged.
 - No crosstalk. Coupling capacitance counts as ground capacitance.
-- The macros have typical views only, derated by 10 % both ways.
+- The macros have typical views only, with a further 10 % both ways in
+  their derates (see `Aging`_).
 - Functional mode only, with ``scan_en`` and ``test_mode`` at 0. Shift
   timing of the scan ports is in ``kpf_top_shift.sdc``, not in a model.
 - Each check is one number, taken with an ideal transition at the port and

@@ -98,7 +98,7 @@ the same on its outputs.
      - 1
      - core
      - north
-     - high whenever the core is out of reset
+     - high outside a core reset (see `Resets`_)
    * - ``db_valid``, ``db_data[63:0]``
      - in
      - 1, 64
@@ -152,7 +152,8 @@ segment, and SGE *n* (0 to 2) is at ``[128 + 128n +: 128]``.
      - position of the descriptor in its send queue
    * - ``[33:32]``
      - SGE count
-     - 0 to 3. SGEs at and above the count are not looked up.
+     - 0 to 3. SGEs at and above the count, and every SGE of a LOCAL_INV,
+       are not looked up.
    * - ``[95:64]``
      - invalidate key
      - the lkey to invalidate (LOCAL_INV only)
@@ -257,7 +258,7 @@ At most 16 reads are outstanding, each with a separate tag. A response returns
 the tag of its request and may come in any order. The block never issues a
 second request with a tag whose response has not arrived, and it accepts a
 response in every cycle outside reset. A response with the error bit set is
-taken as an invalid context (all zero).
+taken as an invalid context (all zero) and is not cached.
 
 The memory partner shares ``core_rst_n``. After a core reset it must not send
 a response to a request issued before the reset.
@@ -284,16 +285,18 @@ The context of key index *i* lies at one of two places, chosen by
 ``MODE.translate``.
 
 - With ``translate`` at 0 the key table is physically contiguous. The
-  context is read at ``KEY_TABLE_BASE + 16 i``, with base bits ``[3:0]``
-  taken as zero.
+  context is read at ``KEY_TABLE_BASE + 16 i`` modulo 2^64, with base bits
+  ``[3:0]`` taken as zero.
 - With ``translate`` at 1 the key table is paged. Page number
-  ``p = i[23:8]`` has its page-table entry at ``PAGE_TABLE_BASE + 8 p``,
-  with base bits ``[2:0]`` taken as zero. The context is read at
-  ``{frame, i[7:0], 4'b0000}``. An invalid entry, or an error on the
-  page-table read, gives an invalid context and no context read.
+  ``p = i[23:8]`` has its page-table entry at ``PAGE_TABLE_BASE + 8 p``
+  modulo 2^64, with base bits ``[2:0]`` taken as zero. The context is read
+  at ``{frame, i[7:0], 4'b0000}``. An invalid entry, or an error on the
+  page-table read, gives an invalid context and no context read, and
+  neither is cached.
 
-Translations are cached in the two translation banks. A page-table read is
-issued only when the page is not cached.
+Translations are cached in the two translation banks. Each context read
+whose page is not cached when the read is granted issues its own page-table
+read, so two misses on one page can both read the entry.
 
 Sidecar
 ~~~~~~~
@@ -330,7 +333,8 @@ Sidecar
 Bits ``[35:1]`` are zero when the key is not valid. All fields of an SGE at
 or above the SGE count are zero, as are all SGE fields of a LOCAL_INV.
 ``S[120]`` is set when the descriptor was released because its slot was
-disabled (see `Slot disable`_). All SGE fields are then zero.
+disabled or stale (see `Slot disable`_ and `Release`_). All SGE fields are
+then zero.
 ``S[127:121]`` are zero.
 
 An SGE whose key is invalid or whose checks fail is still released, with its
@@ -371,7 +375,9 @@ read. Each is set to its reset value by ``core_rst_n``.
      - 0
      - slot *s*, 0 to 31
 
-A write to any other address is consumed and has no effect.
+A write to any other address is consumed at once and has no effect. A
+register write leaves the caches as they are, so a flush must follow a write
+that changes where contexts are read.
 
 Operation
 ---------
@@ -383,19 +389,44 @@ Each send and LOCAL_INV descriptor appears once on ``dout_``, unchanged in
 ``[511:0]`` and with its sidecar. Descriptors of one slot leave in the order
 in which they were accepted. Between slots the order is free.
 
-A descriptor of an enabled slot is released once three conditions hold:
+A descriptor of an enabled slot that is not stale is released once three
+conditions hold:
 
 - every SGE below the SGE count has its context,
 - its slot is valid in the doorbell table, and
 - ``(producer index - WQE index) mod 2^16`` lies between 1 and 32,767.
 
 A slot becomes valid with its first doorbell record after a reset of either
-domain, and each record replaces the slot's producer index. The producer index
-of a valid slot is taken as a 16-bit modular count, so a doorbell behind the
-current one moves it back. Upstream must present a descriptor only after its
-doorbell record has been sent, so the comparison is a consistency gate and not
-flow control. After a reset of either domain the host must ring every active
-slot again.
+domain, and each record replaces the slot's producer index. A record reaches
+the slot table within four ``core_clk`` cycles of its transfer on ``db_``.
+The producer index of a valid slot is taken as a 16-bit modular count, so a
+doorbell behind the current one moves it back. Upstream must present a
+descriptor only after its doorbell record has been sent, so the comparison is
+a consistency gate and not flow control. After a reset of either domain the
+host must ring every active slot again.
+
+A PCIe reset marks every slot stale, and a slot stays stale until its next
+record reaches the slot table. A core reset clears the marks, and after a
+core reset alone a descriptor that outruns the first record of its slot waits
+for it. If ``pcie_rst_n`` is still low when ``core_rst_n`` is released, every
+slot is stale after the core reset until it is rung.
+
+A descriptor of an enabled stale slot leaves in order, without waiting for
+its keys or its doorbell, with ``S[120]`` set and all SGE fields zero, as for
+a disabled slot. This applies to descriptors held at the PCIe reset and to
+those accepted before the slot is rung again. A descriptor that was ready for
+release when the PCIe reset was asserted may already have been picked, and
+then leaves normally. Whether it was picked is free. Their keys can still be looked
+up, and window entries that they bound stay allocated until their reads
+return. The block judges a descriptor of a stale slot only once the slot has
+accepted no descriptor for three ``core_clk`` cycles, which is about five
+cycles after the descriptor's own acceptance. A descriptor presented on
+``din_`` after the record of its slot was transferred on ``db_`` is therefore
+never taken as stale. If a record for a stale slot arrives while a descriptor
+of that slot is still held, the descriptor either leaves with ``S[120]`` set
+or waits for its keys and doorbell as usual. Which of the two happens is
+free, because it depends on when the release unit picks the descriptor (for
+example under ``dout_ready`` back-pressure).
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -403,9 +434,12 @@ Throughput and latency
 A descriptor whose keys hit in the cache, without two new keys on one context
 bank, leaves 10 core cycles after the edge that accepted it. The block accepts
 and releases one such descriptor per cycle, on one slot or many. A descriptor
-waiting for a miss holds its window entries, so at most ``KW_ENTRIES / 3``
-descriptors with three keys new to the window can wait. Repeated keys take no
-new entry.
+without SGEs to look up, or whose keys all bind to entries that already hold
+their contexts, can leave 6 cycles after the edge that accepted it.
+
+A descriptor waiting for a miss holds its window entries, so at most
+``KW_ENTRIES / 3`` descriptors with three keys new to the window can wait.
+Repeated keys take no new entry.
 
 Keys that meet
 ~~~~~~~~~~~~~~
@@ -422,13 +456,16 @@ acceptance, whether or not *K* is cached or in the window.
 
 - A later descriptor of *Q* that names *K* uses a context read after the
   fence drops.
-- Descriptors of *Q* accepted before the LOCAL_INV, and descriptors of all
-  other slots, may use the context cached before the fence. Whether a
-  descriptor of another slot that names *K* sees the old or the new context
-  is free.
-- The fence drops when the LOCAL_INV itself is transferred on ``dout_``.
-  From then on *K* is not in the cache, and a fetch of *K* that was in
-  flight fills only the window entries that asked for it.
+- Descriptors of *Q* accepted before the LOCAL_INV may use the context
+  cached before the fence.
+- A descriptor of another slot that names *K* and is accepted before the
+  LOCAL_INV is transferred on ``dout_`` may see the old or the new context.
+  One accepted at the edge of that transfer or later sees a context read
+  after it. The choice is free for each descriptor on its own, so a later
+  descriptor of such a slot can see the old context after an earlier one of
+  the same slot saw the new.
+- The fence drops at that transfer. A fetch of *K* that was in flight then
+  fills only the window entries that asked for it.
 
 The memory partner must make every read issued after that transfer return
 the context as the execution engine leaves it after the invalidate. At most
@@ -439,34 +476,45 @@ Flush
 ~~~~~
 
 A flush removes all contexts and translations from the caches. Descriptors
-accepted before it may use contexts cached before it. Every descriptor
-accepted after it uses contexts read from memory after it. While the caches
-are swept (about 260 cycles) no descriptor leaves the input buffer, so
-``din_ready`` falls once the buffer holds two packets.
+accepted before it may use contexts and translations cached before it, also
+for a refetch after a LOCAL_INV. Every descriptor accepted after it uses
+contexts read from memory after it. While the caches are swept no descriptor
+leaves the input buffer. ``din_ready`` falls at the edge at which the flush
+leaves the input buffer and rises 257 cycles later, so one packet behind the
+flush can be taken.
 
 Register writes
 ~~~~~~~~~~~~~~~
 
 Writes take effect in stream order. A write to ``SLOT_CONFIG[s]`` that leaves
-the slot enabled waits at the input until slot *s* holds no descriptor.
-A write to any other register waits until the block is idle, with no
-descriptor held, no read outstanding and no window entry in use. A waiting
-write stays at the head of the input buffer, and nothing behind it passes.
+the slot enabled waits at the input until every earlier descriptor of slot
+*s* has been picked for release. Each descriptor is checked against the PD in
+force when it was accepted. A write to any other register waits until the
+block is idle, with no descriptor held, no read outstanding and no window
+entry in use. A waiting write stays at the head of the input buffer, and
+nothing behind it passes.
 
 The input buffer holds two packets. In each rule above, a packet that waits
 keeps its place at the head of that buffer, and ``din_ready`` falls once the
-buffer is full, so up to two packets behind a waiting one are taken on
-``din_`` before the input stops.
+buffer is full, so one packet behind a waiting one is taken on ``din_``
+before the input stops.
+
+A disable reaches the block whatever stands ahead of it in the ``din_``
+stream. After a PCIe reset no descriptor waits for a doorbell, because the
+descriptors of stale slots leave at once (see `Release`_). Every window
+entry, fence row and hold slot that a packet ahead of the disable waits for
+is therefore freed, and a write ahead of it that waits for idle passes.
 
 Slot disable
 ~~~~~~~~~~~~
 
-A write that clears ``SLOT_CONFIG[s].enable`` takes effect at once. Every
-descriptor of slot *s* then leaves in order, without waiting for its keys or
-its doorbell, with ``S[120]`` set and all SGE fields zero. A descriptor
-accepted for a disabled slot is handled the same way, and no key of it is
-looked up. Window entries of such descriptors stay allocated until their
-reads have returned.
+A write that clears ``SLOT_CONFIG[s].enable`` never waits and takes effect
+at once. Every descriptor of slot *s* then leaves in order, without waiting
+for its keys or its doorbell, with ``S[120]`` set and all SGE fields zero. A
+descriptor accepted for a disabled slot is handled the same way, and no key
+of it is looked up. Window entries of such descriptors stay allocated until
+their reads have returned. A disable closes no window entry. Descriptors of
+an enabled stale slot leave in the same way (see `Release`_).
 
 Hold buffer banks
 ~~~~~~~~~~~~~~~~~
@@ -490,16 +538,19 @@ block. A reset must be held low for at least 20 ns, which covers 10
      - Effect
    * - ``core_rst_n``
      - Clears the descriptor path, window, fence table, release queues,
-       outstanding reads, registers, and the doorbell FIFO and slot table.
-       After release the caches are swept, with ``din_ready`` low, for about
-       260 cycles.
+       outstanding reads, registers, and the doorbell FIFO and slot table
+       with its stale marks. After release the caches are swept with
+       ``din_ready`` low.
    * - ``pcie_rst_n``
-     - Clears the doorbell FIFO on both sides and every slot's valid bit.
-       Descriptors held in the block stay, and wait for new doorbells.
+     - Clears the doorbell FIFO on both sides and every slot's valid bit,
+       and marks every slot stale. Descriptors held in the block stay and
+       leave as described in `Release`_.
 
 A ready output falls as soon as a reset that covers the logic behind it is
 asserted, before the next clock edge, so no port accepts a transfer on any
 edge while its logic is in reset. ``din_ready`` and ``fch_rsp_ready`` fall
-with ``core_rst_n``. ``db_ready`` falls with either reset and rises only once
-both sides of the doorbell FIFO are out of reset. ``dout_valid`` and
+with ``core_rst_n``. ``fch_rsp_ready`` rises at the third ``core_clk`` edge
+after ``core_rst_n`` rises, and ``din_ready`` at the 259th, once the caches
+are swept. ``db_ready`` falls with either reset and rises at the fifth
+``pcie_clk`` edge after both resets are high. ``dout_valid`` and
 ``fch_req_valid`` are low from the first ``core_clk`` edge of a core reset.

@@ -43,7 +43,7 @@ side of the doorbell FIFO runs on ``pcie_clk``.
    * - ``db_ingress``
      - 16-entry asynchronous FIFO of doorbell records (slot and producer
        index) with Gray pointers, and the slot table of 32 producer indices
-       with their valid bits
+       with their valid and stale bits
    * - ``scanner``
      - two-entry input skid buffer, decode, register writes and their wait
        rules, flush start
@@ -361,24 +361,46 @@ compare of the Aflao-KPF interface, section Release. Upstream sends the
 doorbell before the descriptor, so the compare only guards against a
 descriptor that outruns its doorbell through the FIFO and is not flow control.
 
+A PCIe reset sets the stale bit of every slot, and the next record of a slot
+clears it. A core reset clears the stale bits together with the held
+descriptors, but a PCIe reset still held when the core reset is released
+sets them again. The release queue of an enabled stale slot counts each of
+its descriptors as ready, without contexts or doorbell, and each leaves in
+order with ``S[120]`` set and all SGE fields zero, as for a disabled slot.
+P1 does not read the stale bit, so the keys of such a descriptor are looked
+up as usual. After a PCIe reset no descriptor therefore holds a window
+entry, fence row or hold slot, or keeps the block from idle, while it waits
+for a doorbell.
+
+A queue judges its stale bit only once it has taken no descriptor for a few
+cycles, because a record sent ahead of a descriptor can still be in the FIFO
+when the descriptor reaches its queue. That judgement comes later after the
+descriptor's acceptance than the record can take to reach the slot table, so
+a descriptor sent after its record is never taken as stale. The quiet time
+and the bound on the record are given in the Aflao-KPF interface, section
+Release.
+
 Register writes
 ---------------
 
 Register writes take effect at P1 in stream order. A write to
-``SLOT_CONFIG[s]`` that leaves slot *s* enabled waits at P1 until the slot
-holds no descriptor, so that no descriptor of the slot is checked against a PD
-that was written after it. A write to any other register waits until the
-block is idle, with no descriptor held, no read outstanding and no window
-entry in use. Nothing behind a waiting write passes P1.
+``SLOT_CONFIG[s]`` that leaves slot *s* enabled waits at P1 until every
+earlier descriptor of the slot has been picked, so that no descriptor of the
+slot is checked against a PD that was written after it. A write to any other
+register waits until the block is idle, with no descriptor held, no read
+outstanding and no window entry in use. Nothing behind a waiting write passes
+P1.
 
 A write that clears ``SLOT_CONFIG[s].enable`` never waits. From its P1 edge
 each descriptor of slot *s* counts as ready, without its contexts or its
 doorbell, and leaves in order with ``S[120]`` set and all SGE fields zero. A
 descriptor that is accepted while its slot is disabled binds no key and leaves
 the same way. Window entries of released descriptors stay allocated until
-their reads return. The write does not wait, because a slot can hold
-descriptors whose doorbell never comes (after a PCIe reset, until the host
-rings again), and a waiting write would block the whole input stream.
+their reads return. The write does not wait, because it is how the host
+releases descriptors whose doorbell it will not send, and a waiting write
+would stop the whole input stream behind it. A disable reaches P1 whatever
+stands ahead of it, because after a PCIe reset no descriptor waits for a
+doorbell (see `Doorbells`_).
 
 Resets
 ------
@@ -399,14 +421,17 @@ of its clock while its reset is held.
      - After release
    * - ``core_rst_n``
      - descriptor path, window, fence table, release queues, fetch tracker,
-       registers, both sides of the doorbell FIFO, slot table
+       registers, both sides of the doorbell FIFO, slot table with its stale
+       bits
      - nothing
      - every slot is disabled by its register reset value, and the caches are
        swept with ``din_ready`` low
    * - ``pcie_rst_n``
-     - both sides of the doorbell FIFO and every slot valid bit
+     - both sides of the doorbell FIFO and every slot valid bit, and every
+       slot is marked stale
      - held descriptors, window, caches, registers
-     - held descriptors wait for new doorbells
+     - every slot is stale until its next record, and the descriptors of an
+       enabled stale slot leave with ``S[120]`` set (see `Doorbells`_)
 
 A ready output is cleared by the asynchronously asserted output of the reset
 synchronizer, so no port takes a transfer on the first edge of a reset.
@@ -448,6 +473,11 @@ When you place the block, its neighbours must keep these rules:
   issued before a core reset.
 - Every read issued after a LOCAL_INV's transfer on ``dout_`` returns the
   context as the execution engine leaves it after the invalidate.
+- In translate mode, a descriptor accepted before a flush reads contexts
+  through the translations cached before it, its refetch after a LOCAL_INV
+  included. After the host changes the page table, it keeps the old copy of
+  each moved context as current as the new one, invalidates included, until
+  the flush that follows the change has been accepted.
 - Each reset is held low for at least the length given in `Minimum reset
   length`_.
 - ``scan_en`` and ``test_mode`` are held at 0 in functional use.
@@ -484,8 +514,11 @@ and assigns layers afterwards. In such a route, a trunk's vertical run that
 fell in a column whose M7 tracks are taken by a reserved stripe or by the
 supply via stacks was put on M5.
 
-Skew is at most 80 ps within each tree. Transition is at most 45 ps on clock
-nets and 75 ps on data nets, at every corner. The SDC limits the slew on clock
+Skew is at most 80 ps within each tree. The clock check takes it as the spread
+of late arrival over the register clock pins of each tree, the 14 macro clock
+pins of the ``core_clk`` tree included. Clock gates are left out, because the
+gating check times their enables. Transition is at most 45 ps on clock nets
+and 75 ps on data nets, at every corner. The SDC limits the slew on clock
 paths, so a custom check reads the slew at each pin of both trees (buffers,
 gates and clock pins) on the final layout at each corner and mode, and fails
 ``make signoff`` where one is over. The tree is built to meet the limit at the
@@ -617,25 +650,35 @@ Timing budgets
    * - Item
      - Setup
      - Hold
+     - Derate in both SDCs
    * - uncertainty
      - 38 ps
      - 10 ps
+     - 
    * - on-chip variation on cells and nets
      - 5% late
      - 5% early
+     - late nets 1.05, early cells and nets 0.95
    * - aging at SS
      - 5% late on cells, clock cells included, on top of OCV
      - none asked (the capture clock takes the late derate, see below)
+     - late cells 1.1025 (1.05 OCV x 1.05 aging)
    * - macros with only a typical view
      - 10%
      - 10%
+     - 1.21275 late (1.10 x 1.05 x 1.05), 0.855 early (0.90 x 0.95)
 
-A ``core_clk`` path has 1,212 ps after uncertainty. Both SDCs derate every
-late cell delay by 1.10 (5% OCV and 5% aging), clock cells included, so the
-launch clock of a setup check is aged along with its data path, and the
-sign-off command's setup check at SS is the aged check. A path fits when its
-cell delay before derating is at most about 1,100 ps. A path with 1,120 ps of
-cell delay passes with OCV alone by 36 ps and fails with aging by 23 ps.
+Variation and aging are applied on top of each other, so their factors
+multiply. A library-cell derate in OpenSTA replaces the design derate instead
+of multiplying it, so each macro factor contains variation and, late, aging
+as well as the 10% of the typical view.
+
+A ``core_clk`` path has 1,212 ps after uncertainty. The late cell derate
+covers clock cells too, so the launch clock of a setup check is aged along
+with its data path, and the sign-off command's setup check at SS is the aged
+check. A path fits when its cell delay before derating is at most about
+1,100 ps. A path with 1,120 ps of cell delay passes with OCV alone by 36 ps
+and fails with aging by 23 ps.
 
 The SDCs cannot age the launch clock of a setup check without also aging the
 capture clock of a hold check, so hold is checked with aged late clock cells.

@@ -118,13 +118,15 @@ class Memory:
 
 
 class Held:
-    def __init__(self, data, enabled):
+    def __init__(self, data, enabled, stale):
         self.data = data
         self.opcode = bits(data, 0, 8)
         self.slot = bits(data, 8, 5)
         self.wqe = bits(data, 16, 16)
         self.sges = []
         self.disabled = "never" if enabled else "must"
+        self.stale = "must" if stale else "never"
+        self.rung_at_reset = False
         self.drop_epoch = None
 
 
@@ -145,15 +147,34 @@ class KpfModel:
         self.last_invalidate = {}
         self.lookups = set()
         self.cache_since = self.memory.epoch
-        self.pcie_reset()
-
-    def pcie_reset(self):
         self.producers = [[] for _ in range(QUEUES)]
+        self.slot_stale = [False] * QUEUES
+
+    # A PCIe reset that outlasts a core reset is given as core_reset, then
+    # pcie_reset.
+    def pcie_reset(self):
+        # Keep the normal form where the doorbell had passed, because such a
+        # descriptor may already be past the pick
+        for queue in self.queues:
+            for item in queue:
+                item.rung_at_reset = item.rung_at_reset or self.doorbell_passes(item)
+                item.stale = "may" if item.rung_at_reset else "must"
+
+        self.producers = [[] for _ in range(QUEUES)]
+        self.slot_stale = [True] * QUEUES
 
     # Inputs
 
     def doorbell(self, record):
-        self.producers[bits(record, 0, 5)].append(bits(record, 16, 16))
+        slot = bits(record, 0, 5)
+        self.producers[slot].append(bits(record, 16, 16))
+
+        # Allow either form for held descriptors of a stale slot
+        if self.slot_stale[slot]:
+            self.slot_stale[slot] = False
+            for item in self.queues[slot]:
+                if item.stale == "must":
+                    item.stale = "may"
 
     def accept(self, data):
         opcode = bits(data, 0, 8)
@@ -165,7 +186,7 @@ class KpfModel:
             return None
 
         slot = bits(data, 8, 5)
-        item = Held(data, self.slot_enable[slot])
+        item = Held(data, self.slot_enable[slot], self.slot_stale[slot])
         item.pd = self.slot_pd[slot]
         item.regs = (self.translate, self.key_table_base, self.page_table_base)
         item.since = self.cache_since
@@ -195,11 +216,13 @@ class KpfModel:
             self.slot_pd[slot] = bits(value, 0, 16)
             self.slot_enable[slot] = enable
 
-            # Allow either form for held descriptors, since some may be past the pick
+            # Allow either form for held descriptors, since some may be past the
+            # pick. A descriptor still marked stale can only have been picked
+            # with S[120].
             if not enable:
                 for item in self.queues[slot]:
                     if item.disabled == "never":
-                        item.disabled = "may"
+                        item.disabled = "must" if item.stale == "must" else "may"
 
     # Allowed outputs
 
@@ -233,9 +256,11 @@ class KpfModel:
 
     def allowed(self, item):
         outputs = set()
-        if item.disabled != "never":
+        if item.disabled != "never" or item.stale != "never":
             outputs.add(item.data | 1 << (SIDECAR_LSB + SIDECAR_DISABLED))
-        if item.disabled == "must" or not self.doorbell_passes(item):
+        if "must" in (item.disabled, item.stale):
+            return outputs
+        if not (item.rung_at_reset or self.doorbell_passes(item)):
             return outputs
 
         choices = []
@@ -286,10 +311,18 @@ class KpfModel:
             )
         queue.pop(0)
 
-        if bits(dout, SIDECAR_LSB + SIDECAR_DISABLED, 1):
-            for later in queue:
-                if later.disabled == "may":
-                    later.disabled = "must"
+        # Narrow the choices of later descriptors. A descriptor that was free to
+        # leave stale says nothing about the disable when it leaves with S[120].
+        # One that leaves normally, and was not ready at a PCIe reset, shows that
+        # its slot had been rung when it was picked.
+        disabled = bits(dout, SIDECAR_LSB + SIDECAR_DISABLED, 1)
+        for later in queue:
+            if disabled and item.stale != "may" and later.disabled == "may":
+                later.disabled = "must"
+            if disabled and self.slot_stale[slot] and later.stale == "may":
+                later.stale = "must"
+            if not disabled and not item.rung_at_reset and later.stale == "may":
+                later.stale = "never"
 
         # Apply the engine's writes with the transfer, since reads after it must see them
         for address, value in (writes or {}).items():

@@ -217,6 +217,7 @@ module kpf_tb;
       slot = int'(db_data[4:0]);
       bench.db_log_cycle[slot].push_back(bench.cycle);
       bench.db_log_pi[slot].push_back(db_data[31:16]);
+      bench.stale_record(slot, bench.cycle);
       -> db_transfer_event;
     end
     if (!db_valid || taken) begin
@@ -234,12 +235,21 @@ module kpf_tb;
   always @(negedge core_rst_n) begin
     bench.reset_log.push_back(bench.cycle);
     bench.core_reset_model();
+    bench.stale_clear(bench.cycle);
     fch_rsp_valid = 1'b0;
     -> core_reset_event;
   end
 
+  // Mark every slot stale at a PCIe reset outside a core reset, or when the core leaves reset first
   always @(negedge pcie_rst_n) begin
     bench.reset_log.push_back(bench.cycle);
+    if (core_rst_n)
+      bench.stale_begin(bench.cycle);
+  end
+
+  always @(posedge core_rst_n) begin
+    if (!pcie_rst_n)
+      bench.stale_begin(bench.cycle);
   end
 
   // ------------------------------------------------------------------
@@ -1611,6 +1621,464 @@ module kpf_tb;
     end
   endtask
 
+  // Context reads held back
+  logic [63:0] held_addresses[$];
+
+  function automatic void hold_read(input logic [23:0] key);
+    logic [63:0] address;
+    address = bench.context_address(bench.plan_key_base, key);
+    bench.ready_fixed[address] = 64'h7FFF_FFFF_FFFF_FFFF;
+    held_addresses.push_back(address);
+  endfunction
+
+  // Answer the held reads now, and any later read of their keys after the usual delay
+  function automatic void answer_held();
+    foreach (held_addresses[a]) begin
+      bench.ready_fixed.delete(held_addresses[a]);
+      foreach (bench.reads[i])
+        if (!bench.reads[i].kind && bench.reads[i].address == held_addresses[a])
+          bench.reads[i].ready_at = bench.cycle;
+    end
+    held_addresses.delete();
+  endfunction
+
+  function automatic int held_reads();
+    int count;
+    count = 0;
+    foreach (bench.reads[i])
+      if (bench.reads[i].ready_at > bench.cycle + 100000)
+        count++;
+    return count;
+  endfunction
+
+  // Descriptor taken with a slot and WQE index, newest first
+  function automatic int find_descriptor(input int slot, input logic [15:0] wqe);
+    for (int i = bench.descs.size() - 1; i >= 0; i--)
+      if (bench.descs[i].slot == slot && bench.descs[i].wqe == wqe && !bench.descs[i].dropped)
+        return i;
+    return -1;
+  endfunction
+
+  // Check that descriptors of a slot left in order, with S[120] alone or without S[120]
+  function automatic void expect_released(input int slot, input logic [15:0] wqes[$], input bit flagged);
+    int id;
+    longint previous;
+    int wrong;
+    string how;
+    previous = -1;
+    wrong = 0;
+    foreach (wqes[i]) begin
+      id = find_descriptor(slot, wqes[i]);
+      if (id < 0) begin
+        bench.fail($sformatf("slot %0d WQE %h was never taken on din", slot, wqes[i]));
+        wrong++;
+      end else if (bench.descs[id].released < 0) begin
+        bench.fail($sformatf("slot %0d WQE %h never left", slot, wqes[i]));
+        wrong++;
+      end else begin
+        if (bench.descs[id].released <= previous) begin
+          bench.fail($sformatf("slot %0d WQE %h left at cycle %0d, out of order", slot, wqes[i], bench.descs[id].released));
+          wrong++;
+        end
+        previous = bench.descs[id].released;
+        if (flagged && bench.descs[id].sidecar != 128'h1 << 120) begin
+          bench.fail($sformatf("slot %0d WQE %h left with sidecar %h, expected S[120] and zero SGE fields", slot, wqes[i],
+                               bench.descs[id].sidecar));
+          wrong++;
+        end
+        if (!flagged && bench.descs[id].sidecar[120]) begin
+          bench.fail($sformatf("slot %0d WQE %h left with S[120], expected a normal release", slot, wqes[i]));
+          wrong++;
+        end
+      end
+    end
+    how = flagged ? "with S[120] and zero SGE fields" : "normally";
+    if (wrong == 0)
+      bench.note($sformatf("slot %0d: %0d descriptor(s) left in order %s", slot, wqes.size(), how));
+  endfunction
+
+  // Ring a slot again and check that its next send still leaves with S[120] and reads nothing
+  task automatic expect_disabled(input int slot);
+    logic [23:0] key;
+    logic [15:0] wqes[$];
+    ring(slot, bench.wqe_next[slot] + 16'd1);
+    wait_doorbells();
+    key = bench.fresh_key();
+    wqes.push_back(bench.wqe_next[slot]);
+    put(bench.make_send(slot, 1, key, '0, '0));
+    drain(500, "send on the disabled slot");
+    expect_released(slot, wqes, 1'b1);
+    if (bench.request_count(1'b0, bench.context_address(bench.plan_key_base, key)) != 0)
+      bench.fail($sformatf("slot %0d send after the disable read its key %h, so the slot was still enabled", slot, key));
+  endtask
+
+  // PCIe reset of the minimum length, off the core edges
+  task automatic pcie_reset();
+    #(0.3);
+    pulse_reset(1'b0, 1'b1, 20.0);
+  endtask
+
+  // Directed: disable behind a send that needs a window entry, with every entry bound to a stale slot
+  task automatic test_disable_behind_window();
+    logic [23:0] keys [WINDOW_ENTRIES];
+    logic [15:0] stale[$];
+    logic [15:0] normal[$];
+    logic [15:0] probe[$];
+    longint reset_at;
+    int id;
+    int waited;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_0007);
+    ring_ahead(32'h0000_0007);
+    wait_doorbells();
+
+    // Hold the reads of nine slot-0 sends with three new keys each
+    bench.note($sformatf("%0d slot-0 sends with %0d new keys, reads held", WAITING_LIMIT, WINDOW_ENTRIES));
+    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+      keys[i] = bench.fresh_key();
+      hold_read(keys[i]);
+    end
+    for (int i = 0; i < WAITING_LIMIT; i++) begin
+      stale.push_back(bench.wqe_next[0]);
+      put(bench.make_send(0, 3, keys[3 * i], keys[3 * i + 1], keys[3 * i + 2]));
+    end
+    wait_accepted(1000);
+    cycles(300);
+    if (held_reads() != TAGS || bench.pending[0].size() != WAITING_LIMIT)
+      bench.fail($sformatf("%0d reads held and %0d slot-0 sends waiting, expected %0d and %0d", held_reads(),
+                           bench.pending[0].size(), TAGS, WAITING_LIMIT));
+
+    // Reset the PCIe side, answer the reads 40 cycles later and ring slot 1 200 cycles after that
+    bench.note("PCIe reset with every window entry bound to slot 0");
+    reset_at = bench.cycle;
+    pcie_reset();
+    cycles(40);
+    answer_held();
+    cycles(200);
+    ring(1, bench.pi_rung[1]);
+    wait_doorbells();
+
+    // Send on slot 1 with a new key, disable slot 0 and send on slot 1 again
+    bench.note("slot-1 send with a new key, disable of slot 0, slot-1 send");
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_send(1, 1, bench.fresh_key(), '0, '0));
+    put(bench.make_write(REG_SLOT_CONFIG, 64'h0));
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_send(1, 2, bench.hot_key(), bench.hot_key(), '0));
+    drain(3000 - int'(bench.cycle - reset_at), "disable of slot 0 behind a slot-1 send that needs a window entry");
+    bench.note($sformatf("drained %0d cycles after the PCIe reset", bench.cycle - reset_at));
+    expect_released(0, stale, 1'b1);
+    expect_released(1, normal, 1'b0);
+    expect_disabled(0);
+
+    // Bind every entry again with the reads held
+    // The slot-2 send behind them needs no entry, so it leaves only if all 27 were free.
+    bench.note($sformatf("%0d slot-1 sends with %0d new keys, reads held, then a slot-2 send without SGEs", WAITING_LIMIT,
+                         WINDOW_ENTRIES));
+    ring(2, bench.pi_rung[2]);
+    wait_doorbells();
+    normal.delete();
+    for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+      keys[i] = bench.fresh_key();
+      hold_read(keys[i]);
+    end
+    for (int i = 0; i < WAITING_LIMIT; i++) begin
+      normal.push_back(bench.wqe_next[1]);
+      put(bench.make_send(1, 3, keys[3 * i], keys[3 * i + 1], keys[3 * i + 2]));
+    end
+    probe.push_back(bench.wqe_next[2]);
+    put(bench.make_send(2, 0, '0, '0, '0));
+    waited = 0;
+    id = -1;
+    while ((id < 0 || bench.descs[id].released < 0) && waited < 300) begin
+      cycles(1);
+      waited++;
+      id = find_descriptor(2, probe[0]);
+    end
+    if (id < 0 || bench.descs[id].released < 0)
+      bench.fail($sformatf("slot-2 send behind %0d slot-1 sends with new keys not released after 300 cycles, so fewer than %0d window entries were free",
+                           WAITING_LIMIT, WINDOW_ENTRIES));
+    answer_held();
+    drain(2000, "slot-1 sends with new keys");
+    expect_released(1, normal, 1'b0);
+    expect_released(2, probe, 1'b0);
+  endtask
+
+  // Directed: disable behind a send that waits for a hold slot, with every slot held by a stale slot
+  task automatic test_disable_behind_hold();
+    logic [23:0] key;
+    logic [15:0] stale[$];
+    logic [15:0] normal[$];
+    longint reset_at;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_0003);
+    ring_ahead(32'h0000_0003);
+    wait_doorbells();
+
+    // Fill the hold slots behind a slot-0 send whose read is held
+    bench.note("slot-0 send with its read held, then 139 slot-0 sends without SGEs");
+    key = bench.fresh_key();
+    hold_read(key);
+    stale.push_back(bench.wqe_next[0]);
+    put(bench.make_send(0, 1, key, '0, '0));
+    for (int i = 0; i < 139; i++) begin
+      stale.push_back(bench.wqe_next[0]);
+      put(bench.make_send(0, 0, '0, '0, '0));
+    end
+    cycles(400);
+    bench.note($sformatf("%0d slot-0 sends taken on din, %0d still to come", bench.pending[0].size(),
+                         bench.din_queue.size() + (din_valid ? 1 : 0)));
+    if (bench.pending[0].size() != HOLD_SLOTS + 2)
+      bench.fail($sformatf("%0d slot-0 sends taken on din, expected %0d hold slots and two in the input buffer",
+                           bench.pending[0].size(), HOLD_SLOTS));
+
+    // Reset the PCIe side, answer the read and ring slot 1 again
+    bench.note("PCIe reset with every hold slot taken by slot 0");
+    reset_at = bench.cycle;
+    pcie_reset();
+    cycles(40);
+    answer_held();
+    ring(1, bench.pi_rung[1]);
+    wait_doorbells();
+
+    // Queue a slot-1 send and the disable of slot 0 behind the remaining slot-0 sends
+    bench.note("slot-1 send and disable of slot 0 behind the slot-0 sends");
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_send(1, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    put(bench.make_write(REG_SLOT_CONFIG, 64'h0));
+    drain(3000 - int'(bench.cycle - reset_at), "disable of slot 0 behind sends that wait for a hold slot");
+    bench.note($sformatf("drained %0d cycles after the PCIe reset", bench.cycle - reset_at));
+    expect_released(0, stale, 1'b1);
+    expect_released(1, normal, 1'b0);
+    expect_disabled(0);
+  endtask
+
+  // Directed: disable behind a LOCAL_INV that needs a fence row, with every row held by a stale slot
+  task automatic test_disable_behind_fence();
+    logic [23:0] key;
+    logic [15:0] stale[$];
+    logic [15:0] normal[$];
+    longint reset_at;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_0003);
+    ring_ahead(32'h0000_0003);
+    wait_doorbells();
+
+    // Hold every fence row with slot-0 LOCAL_INVs behind a send whose read is held
+    bench.note($sformatf("slot-0 send with its read held, then %0d slot-0 LOCAL_INVs", INV_LIMIT));
+    key = bench.fresh_key();
+    hold_read(key);
+    stale.push_back(bench.wqe_next[0]);
+    put(bench.make_send(0, 1, key, '0, '0));
+    for (int i = 0; i < INV_LIMIT; i++) begin
+      stale.push_back(bench.wqe_next[0]);
+      put(bench.make_inv(0, bench.pool[i % 4][i / 4]));
+    end
+    wait_accepted(1000);
+    cycles(100);
+    if (bench.inv_pending != INV_LIMIT || bench.pending[0].size() != INV_LIMIT + 1)
+      bench.fail($sformatf("%0d slot-0 descriptors and %0d LOCAL_INVs held, expected %0d and %0d", bench.pending[0].size(),
+                           bench.inv_pending, INV_LIMIT + 1, INV_LIMIT));
+
+    // Reset the PCIe side, answer the read and ring slot 1 again
+    bench.note("PCIe reset with every fence row held by slot 0");
+    reset_at = bench.cycle;
+    pcie_reset();
+    cycles(40);
+    answer_held();
+    ring(1, bench.pi_rung[1]);
+    wait_doorbells();
+
+    // Queue a slot-1 LOCAL_INV and the disable of slot 0
+    bench.note("slot-1 LOCAL_INV, then disable of slot 0");
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_inv(1, bench.pool[0][10]));
+    put(bench.make_write(REG_SLOT_CONFIG, 64'h0));
+    drain(3000 - int'(bench.cycle - reset_at), "disable of slot 0 behind a LOCAL_INV that needs a fence row");
+    bench.note($sformatf("drained %0d cycles after the PCIe reset", bench.cycle - reset_at));
+    expect_released(0, stale, 1'b1);
+    expect_released(1, normal, 1'b0);
+    expect_disabled(0);
+  endtask
+
+  // Directed: disable behind a KEY_TABLE_BASE write, with a stale slot keeping the block from idle
+  task automatic test_disable_behind_idle();
+    logic [63:0] base;
+    logic [23:0] key;
+    logic [15:0] stale[$];
+    logic [15:0] normal[$];
+    longint reset_at;
+    int count;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_0003);
+    ring_ahead(32'h0000_0003);
+    wait_doorbells();
+
+    // Keep the block from idle with four rung slot-0 descriptors, the first with its read held
+    bench.note("four slot-0 descriptors, the first with its read held");
+    key = bench.fresh_key();
+    hold_read(key);
+    stale.push_back(bench.wqe_next[0]);
+    put(bench.make_send(0, 1, key, '0, '0));
+    for (int i = 0; i < 3; i++) begin
+      stale.push_back(bench.wqe_next[0]);
+      if (i == 1)
+        put(bench.make_inv(0, bench.hot_key()));
+      else
+        put(bench.make_send(0, i, bench.hot_key(), bench.hot_key(), '0));
+    end
+    wait_accepted(1000);
+    cycles(100);
+    if (bench.pending[0].size() != 4)
+      bench.fail($sformatf("%0d slot-0 descriptors held, expected 4", bench.pending[0].size()));
+
+    // Reset the PCIe side, answer the read and ring slot 1 again
+    bench.note("PCIe reset with slot 0 keeping the block from idle");
+    reset_at = bench.cycle;
+    pcie_reset();
+    cycles(40);
+    answer_held();
+    ring(1, bench.pi_rung[1]);
+    wait_doorbells();
+
+    // Move KEY_TABLE_BASE, disable slot 0 and send on slot 1 with a new key
+    base = 64'h0000_0005_0000_0000;
+    bench.note($sformatf("KEY_TABLE_BASE %h, disable of slot 0, slot-1 send", base));
+    bench.plan_key_base = base;
+    put(bench.make_write(REG_KEY_TABLE_BASE, base));
+    put(bench.make_write(REG_SLOT_CONFIG, 64'h0));
+    key = bench.fresh_key();
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_send(1, 1, key, '0, '0));
+    drain(3000 - int'(bench.cycle - reset_at), "disable of slot 0 behind a write that waits for idle");
+    bench.note($sformatf("drained %0d cycles after the PCIe reset", bench.cycle - reset_at));
+    expect_released(0, stale, 1'b1);
+    expect_released(1, normal, 1'b0);
+    count = bench.request_count(1'b0, bench.context_address(base, key));
+    if (count != 1)
+      bench.fail($sformatf("key %h of the slot-1 send behind the KEY_TABLE_BASE write was read %0d times at the new base, expected once",
+                           key, count));
+    expect_disabled(0);
+
+    // Restore the base and clear the cache
+    bench.plan_key_base = '0;
+    put(bench.make_write(REG_KEY_TABLE_BASE, '0));
+    put(bench.make_flush());
+    drain(2000, "base restored");
+  endtask
+
+  // Directed: sends presented right after their slot's first record since a PCIe reset
+  task automatic test_stale_judgement();
+    logic [23:0] hits [3];
+    logic [15:0] held[$];
+    logic [15:0] wqe;
+    longint transfer_at;
+    int id;
+    int nearest;
+    int farthest;
+    bench.build_pools();
+    configure('0, '0, 1'b0, 32'h0000_0030);
+    ring_ahead(32'h0000_0010);
+    ring(5, bench.wqe_next[5]);
+    wait_doorbells();
+
+    // Warm three keys on three banks
+    hits[0] = bench.pool[0][0];
+    hits[1] = bench.pool[1][0];
+    hits[2] = bench.pool[2][0];
+    put(bench.make_send(4, 3, hits[0], hits[1], hits[2]));
+    drain(1000, "warm-up");
+
+    // Hold slot-5 descriptors for a doorbell over a PCIe reset and never ring slot 5 again
+    bench.note("six slot-5 descriptors waiting for a doorbell at a PCIe reset, slot 5 never rung again");
+    for (int i = 0; i < 6; i++) begin
+      held.push_back(bench.wqe_next[5]);
+      if (i % 3 == 1)
+        put(bench.make_inv(5, bench.pool[3][i]));
+      else
+        put(bench.make_send(5, i % 4, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    end
+    wait_accepted(1000);
+    cycles(100);
+    if (bench.pending[5].size() != 6)
+      bench.fail($sformatf("%0d slot-5 descriptors held, expected 6", bench.pending[5].size()));
+    pcie_reset();
+    drain(500, "slot-5 descriptors after a PCIe reset");
+    expect_released(5, held, 1'b1);
+
+    // Present a send 0 to 8 cycles after its record, at each PCIe edge phase
+    // The two clocks align again every five PCIe cycles, so five phases cover every pair of edges.
+    for (int phase = 0; phase < 5; phase++) begin
+      nearest = 1000;
+      farthest = 0;
+      for (int offset = 0; offset <= 8; offset++) begin
+        pcie_reset();
+        while (db_ready !== 1'b1)
+          cycles(1);
+        do begin
+          @(posedge pcie_clk);
+          #(0.1);
+        end while (bench.pcie_cycle % 5 != phase);
+        ring(4, bench.wqe_next[4] + 16'd1);
+        @(db_transfer_event);
+        transfer_at = bench.cycle;
+        if (offset > 0) begin
+          repeat (offset) @(posedge core_clk);
+          #(0.1);
+        end
+        wqe = bench.wqe_next[4];
+        put(bench.make_send(4, 3, hits[offset % 3], hits[(offset + 1) % 3], hits[(offset + 2) % 3]));
+        drain(300, "send after its record");
+        id = find_descriptor(4, wqe);
+        if (id < 0 || bench.descs[id].released < 0) begin
+          bench.fail($sformatf("slot-4 send presented %0d cycles after its record never left", offset));
+        end else begin
+          if (bench.descs[id].sidecar[120])
+            bench.fail($sformatf("slot-4 send presented %0d cycles after its record (taken %0d cycles after the transfer) left with S[120]",
+                                 offset, bench.descs[id].accepted - transfer_at));
+          if (bench.descs[id].accepted - transfer_at < nearest)
+            nearest = int'(bench.descs[id].accepted - transfer_at);
+          if (bench.descs[id].accepted - transfer_at > farthest)
+            farthest = int'(bench.descs[id].accepted - transfer_at);
+        end
+      end
+      bench.note($sformatf("PCIe edge phase %0d: nine sends taken %0d to %0d cycles after their record, none with S[120]", phase,
+                           nearest, farthest));
+    end
+
+    // Reset the core alone, which clears the stale marks, so a send ahead of its first record waits
+    bench.note("core reset alone with slot 5 stale, then a slot-5 send ahead of its record");
+    #(0.3);
+    pulse_reset(1'b1, 1'b0, 20.0);
+    configure('0, '0, 1'b0, 32'h0000_0030);
+    held.delete();
+    held.push_back(bench.wqe_next[5]);
+    put(bench.make_send(5, 0, '0, '0, '0));
+    wait_accepted(1000);
+    cycles(300);
+    if (bench.pending[5].size() != 1)
+      bench.fail("slot-5 send taken after a core reset left before its first record, so the slot was still stale");
+    ring(5, bench.wqe_next[5]);
+    drain(500, "slot-5 send after its record");
+    expect_released(5, held, 1'b0);
+
+    // Release a core reset inside a PCIe reset, which leaves every slot stale until rung
+    bench.note("core reset released inside a PCIe reset, then a slot-5 send ahead of its record");
+    #(0.3);
+    core_rst_n = 1'b0;
+    pcie_rst_n = 1'b0;
+    #(20.0);
+    core_rst_n = 1'b1;
+    #(10.0);
+    pcie_rst_n = 1'b1;
+    configure('0, '0, 1'b0, 32'h0000_0030);
+    held.delete();
+    held.push_back(bench.wqe_next[5]);
+    put(bench.make_send(5, 1, bench.fresh_key(), '0, '0));
+    drain(1000, "slot-5 send while the slot is stale");
+    expect_released(5, held, 1'b1);
+  endtask
+
   // Background traffic that keeps din_valid high
   bit traffic_on = 1'b0;
   logic [31:0] traffic_mask = '0;
@@ -1843,6 +2311,26 @@ module kpf_tb;
         "flush_held_invalidate": begin
           bench.watchdog_cycles = bench.cycle + 20000;
           test_flush_held_invalidate();
+        end
+        "disable_behind_window": begin
+          bench.watchdog_cycles = bench.cycle + 10000;
+          test_disable_behind_window();
+        end
+        "disable_behind_hold": begin
+          bench.watchdog_cycles = bench.cycle + 10000;
+          test_disable_behind_hold();
+        end
+        "disable_behind_fence": begin
+          bench.watchdog_cycles = bench.cycle + 10000;
+          test_disable_behind_fence();
+        end
+        "disable_behind_idle": begin
+          bench.watchdog_cycles = bench.cycle + 10000;
+          test_disable_behind_idle();
+        end
+        "stale_judgement": begin
+          bench.watchdog_cycles = bench.cycle + 20000;
+          test_stale_judgement();
         end
         default: bench.fail($sformatf("unknown test %s", bench.test_name));
       endcase

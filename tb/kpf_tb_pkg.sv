@@ -18,10 +18,14 @@ package kpf_tb_pkg;
   localparam int WINDOW_ENTRIES = 27;
   localparam int WAITING_LIMIT = WINDOW_ENTRIES / 3;
   localparam int INV_LIMIT = 8;
+  localparam int HOLD_SLOTS = 128;
   localparam int HIT_LATENCY = 10;
 
   // Cycles a released descriptor may trail a reset that clears its doorbell
   localparam int RESET_SLACK = 16;
+
+  // Core cycles from a record's transfer on db_ to its slot table write
+  localparam int RECORD_LATENCY = 4;
 
   typedef logic [511:0] packet_t;
 
@@ -39,6 +43,7 @@ package kpf_tb_pkg;
     logic [2:0][31:0] fence;
     longint accepted;
     longint released;
+    logic [127:0] sidecar;
     longint first_valid;
     bit enabled;
     bit may_disable;
@@ -189,6 +194,10 @@ package kpf_tb_pkg;
     // Doorbell records seen at the port
     longint db_log_cycle [SLOTS][$];
     logic [15:0] db_log_pi [SLOTS][$];
+
+    // Stale periods of each slot, from a PCIe reset to its next record
+    longint stale_start [SLOTS][$];
+    longint stale_end [SLOTS][$];
 
     // Memory contents with their history
 
@@ -651,6 +660,7 @@ package kpf_tb_pkg;
       d.count = int'(packet[33:32]);
       d.accepted = at;
       d.released = -1;
+      d.sidecar = '0;
       d.first_valid = -1;
       d.enabled = reg_enable[d.slot];
       d.may_disable = 1'b0;
@@ -694,6 +704,44 @@ package kpf_tb_pkg;
         in_flight_peak = in_flight;
       if (d.group != 0)
         group_accept_cycles.push_back(at);
+    endfunction
+
+    // Mark every slot stale, keeping a period that is still open
+    function void stale_begin(input longint at);
+      int last;
+      for (int s = 0; s < SLOTS; s++) begin
+        last = stale_end[s].size() - 1;
+        if (last < 0 || stale_end[s][last] >= 0) begin
+          stale_start[s].push_back(at);
+          stale_end[s].push_back(-1);
+        end
+      end
+    endfunction
+
+    // End a slot's stale period once its record can have reached the slot table
+    function void stale_record(input int slot, input longint at);
+      int last;
+      last = stale_end[slot].size() - 1;
+      if (last >= 0 && stale_end[slot][last] < 0)
+        stale_end[slot][last] = at + RECORD_LATENCY;
+    endfunction
+
+    // End every stale period at a core reset
+    function void stale_clear(input longint at);
+      int last;
+      for (int s = 0; s < SLOTS; s++) begin
+        last = stale_end[s].size() - 1;
+        if (last >= 0 && stale_end[s][last] < 0)
+          stale_end[s][last] = at;
+      end
+    endfunction
+
+    // Slot was stale at some cycle between two edges
+    function bit stale_between(input int slot, input longint first, input longint last);
+      foreach (stale_start[slot][i])
+        if (stale_start[slot][i] <= last && (stale_end[slot][i] < 0 || stale_end[slot][i] >= first))
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // Slot had a doorbell that admits the WQE index
@@ -771,13 +819,14 @@ package kpf_tb_pkg;
       logic [127:0] sge;
       d = descs[id];
 
-      // Released for a disabled slot
+      // Released for a disabled or stale slot
       if (sidecar[120]) begin
         total_disabled++;
-        if (d.enabled && !d.may_disable)
-          fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled", d.slot, d.wqe));
-        else if (sidecar != 128'h1 << 120)
-          fail($sformatf("slot %0d WQE %h: disabled release with sidecar %h", d.slot, d.wqe, sidecar));
+        if (d.enabled && !d.may_disable && !stale_between(d.slot, d.accepted, at))
+          fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled and not stale from its acceptance at cycle %0d",
+                         d.slot, d.wqe, d.accepted));
+        if (sidecar != 128'h1 << 120)
+          fail($sformatf("slot %0d WQE %h: release with S[120] and sidecar %h", d.slot, d.wqe, sidecar));
         return;
       end
       if (!d.enabled) begin
@@ -863,6 +912,7 @@ package kpf_tb_pkg;
       end
       check_sidecar(id, data[639:512], at);
       descs[id].released = at;
+      descs[id].sidecar = data[639:512];
 
       // Check that everything ahead of a waiting register write has left
       while (oldest_held < descs.size() && (descs[oldest_held].released >= 0 || descs[oldest_held].dropped))

@@ -30,6 +30,8 @@ CONTEXT_ADDRESS = 0x1000_1230
 BASE = 0x7F00_0000_1000
 GOOD_CONTEXT = 0x5A81_0042_0000_2000_0000_7F00_0000_1000
 CLEARED_CONTEXT = 0x5A01_0042_0000_2000_0000_7F00_0000_1000
+OTHER_LKEY = 0x0001_245A
+OTHER_ADDRESS = 0x1000_1240
 DISABLED_BIT = 1 << 632
 
 
@@ -221,15 +223,130 @@ def test_core_reset_clears_slots_and_held_descriptors():
     assert sidecars(model, 3) == [[0x100F]]
 
 
-def test_pcie_reset_keeps_descriptors_and_clears_valid():
+def test_pcie_reset_releases_unrung_slot_as_disabled():
     model = contiguous_model()
-    model.doorbell(doorbell_record(3, 0x9C60))
-    model.pcie_reset()
-    model.accept(send(3, 0x9C50, [(0x100, LKEY, 0x7F00_0000_1100)]))
+    model.doorbell(doorbell_record(3, 0x9C50))
+    held = send(3, 0x9C50, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(held)
     assert sidecars(model, 3) == [[]]
 
-    model.doorbell(doorbell_record(3, 0x9C60))
+    model.pcie_reset()
+    late = send(3, 0x9C51, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(late)
+
+    assert model.expected() == {3: [{held | DISABLED_BIT}, {late | DISABLED_BIT}]}
+    assert model.fetch_addresses() == {("context", 0x1000_1230)}
+    with pytest.raises(ModelError, match="sidecar 0x100f"):
+        model.release(held | 0x100F << 512)
+    model.release(held | DISABLED_BIT)
+    model.release(late | DISABLED_BIT)
+    assert model.expected() == {}
+
+
+def test_pcie_reset_allows_either_for_descriptors_past_their_doorbell():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0003))
+    held = [send(3, n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(4)]
+    for data in held:
+        model.accept(data)
+    model.pcie_reset()
+
+    assert sidecars(model, 3) == [[0x100F, 1 << 120]] * 3 + [[1 << 120]]
+    model.release(held[0] | 0x100F << 512)
+    model.release(held[1] | DISABLED_BIT)
+    assert sidecars(model, 3) == [[1 << 120]] * 2
+    with pytest.raises(ModelError, match="sidecar 0x100f"):
+        model.release(held[2] | 0x100F << 512)
+
+
+def test_core_reset_clears_stale_marks_unless_pcie_reset_outlasts_it():
+    model = contiguous_model()
+    model.pcie_reset()
+    model.core_reset()
+    model.accept(register_write(0x00, KEY_TABLE_BASE))
+    model.accept(slot_config(3, PD))
+    model.accept(send(3, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)]))
+    assert sidecars(model, 3) == [[]]
+
+    model.core_reset()
+    model.pcie_reset()
+    model.accept(register_write(0x00, KEY_TABLE_BASE))
+    model.accept(slot_config(3, PD))
+    model.accept(send(3, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)]))
+    assert sidecars(model, 3) == [[1 << 120]]
+
+
+def test_stale_descriptor_accepted_before_record_leaves_disabled():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0001))
+    model.pcie_reset()
+    data = send(3, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(data)
+
+    assert model.expected() == {3: [{data | DISABLED_BIT}]}
+    assert model.fetch_addresses() == {("context", 0x1000_1230)}
+    with pytest.raises(ModelError, match="sidecar 0x100f"):
+        model.release(data | 0x100F << 512)
+    model.release(data | DISABLED_BIT)
+
+
+def test_descriptor_accepted_after_record_is_not_stale():
+    model = contiguous_model(slots=(3, 5))
+    model.pcie_reset()
+    model.doorbell(doorbell_record(3, 0x0001))
+    rung = send(3, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    unrung = send(5, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(rung)
+    model.accept(unrung)
+
+    assert model.expected() == {3: [{rung | 0x100F << 512}], 5: [{unrung | DISABLED_BIT}]}
+    model.release(rung | 0x100F << 512)
+    model.release(unrung | DISABLED_BIT)
+
+
+def test_record_for_stale_slot_allows_either_until_one_leaves_normally():
+    model = contiguous_model()
+    model.pcie_reset()
+    held = [send(3, n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(3)]
+    for data in held:
+        model.accept(data)
+    assert sidecars(model, 3) == [[1 << 120]] * 3
+
+    model.doorbell(doorbell_record(3, 0x0003))
+    assert sidecars(model, 3) == [[0x100F, 1 << 120]] * 3
+    model.release(held[0] | DISABLED_BIT)
+    model.release(held[1] | 0x100F << 512)
     assert sidecars(model, 3) == [[0x100F]]
+    with pytest.raises(ModelError, match=r"allowed \['0x100f'\]"):
+        model.release(held[2] | DISABLED_BIT)
+
+
+def test_stale_release_before_disable_leaves_next_choice_open():
+    model = contiguous_model()
+    model.pcie_reset()
+    held = [send(3, n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(2)]
+    for data in held:
+        model.accept(data)
+    model.doorbell(doorbell_record(3, 0x0002))
+    model.accept(slot_config(3, PD, enable=False))
+
+    model.release(held[0] | DISABLED_BIT)
+    assert sidecars(model, 3) == [[0x100F, 1 << 120]]
+    model.release(held[1] | 0x100F << 512)
+
+
+def test_disable_before_record_releases_stale_slot_disabled():
+    model = contiguous_model()
+    model.pcie_reset()
+    held = [send(3, n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(2)]
+    for data in held:
+        model.accept(data)
+    model.accept(slot_config(3, PD, enable=False))
+    model.doorbell(doorbell_record(3, 0x0002))
+
+    assert sidecars(model, 3) == [[1 << 120]] * 2
+    for data in held:
+        model.release(data | DISABLED_BIT)
 
 
 def test_disabled_after_reset():
@@ -369,3 +486,90 @@ def test_disable_of_rung_slot_allows_either_until_one_leaves_disabled():
     assert sidecars(model, 3) == [[1 << 120]]
     with pytest.raises(ModelError, match="sidecar"):
         model.release(held[2] | 0x100F << 512)
+
+
+# Disable after a PCIe reset
+
+def stale_model():
+    model = contiguous_model({CONTEXT_ADDRESS: GOOD_CONTEXT, OTHER_ADDRESS: GOOD_CONTEXT}, slots=(0, 1))
+    model.pcie_reset()
+    return model
+
+
+def test_disable_after_pcie_reset_behind_window_entry():
+    model = stale_model()
+    waiting = send(0, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(waiting)
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}]}
+
+    model.release(waiting | DISABLED_BIT)
+    first = send(1, 0x0000, [(0x100, OTHER_LKEY, 0x7F00_0000_1100)])
+    second = send(1, 0x0001, [(0x100, OTHER_LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first | 0x100F << 512}, {second | 0x100F << 512}]}
+    model.release(first | 0x100F << 512)
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_pcie_reset_behind_fence_row():
+    model = stale_model()
+    waiting = descriptor(OP_LOCAL_INV, 0, 0x0000, invalidate_key=LKEY)
+    model.accept(waiting)
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}]}
+
+    model.release(waiting | DISABLED_BIT)
+    first = descriptor(OP_LOCAL_INV, 1, 0x0000, invalidate_key=OTHER_LKEY)
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first}, {second | 0x100F << 512}]}
+    model.release(first, writes={OTHER_ADDRESS: CLEARED_CONTEXT})
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_pcie_reset_behind_hold_slot():
+    model = stale_model()
+    waiting = [send(0, n, []) for n in range(2)]
+    for data in waiting:
+        model.accept(data)
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{data | DISABLED_BIT} for data in waiting]}
+
+    for data in waiting:
+        model.release(data | DISABLED_BIT)
+    first = send(1, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first | 0x100F << 512}, {second | 0x100F << 512}]}
+    model.release(first | 0x100F << 512)
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_pcie_reset_behind_write_waiting_for_idle():
+    model = stale_model()
+    waiting = send(0, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    first = send(1, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(waiting)
+    model.doorbell(doorbell_record(1, 0x0002))
+    model.accept(first)
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}], 1: [{first | 0x100F << 512}]}
+
+    model.release(waiting | DISABLED_BIT)
+    model.release(first | 0x100F << 512)
+    model.accept(register_write(0x02, 0))
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{second | 0x100F << 512}]}
+    model.release(second | 0x100F << 512)
