@@ -419,10 +419,11 @@ release when the PCIe reset was asserted may already have been picked, and
 then leaves normally. Whether it was picked is free. Their keys can still be looked
 up, and window entries that they bound stay allocated until their reads
 return. The block judges a descriptor of a stale slot only once the slot has
-accepted no descriptor for three ``core_clk`` cycles, which is about five
-cycles after the descriptor's own acceptance. A descriptor presented on
-``din_`` after the record of its slot was transferred on ``db_`` is therefore
-never taken as stale. If a record for a stale slot arrives while a descriptor
+accepted no descriptor for three ``core_clk`` cycles, which is at least five
+cycles after the descriptor's own acceptance. A descriptor is therefore never
+taken as stale if the record of its slot was transferred on ``db_`` before,
+or at most one ``core_clk`` cycle after, the descriptor's transfer on
+``din_``. If a record for a stale slot arrives while a descriptor
 of that slot is still held, the descriptor either leaves with ``S[120]`` set
 or waits for its keys and doorbell as usual. Which of the two happens is
 free, because it depends on when the release unit picks the descriptor (for
