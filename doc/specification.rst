@@ -555,9 +555,7 @@ to BUFx24. A buffer driving a net longer than 80 um with four or more loads,
 fed by another buffer, gets a copy that takes the far half of its loads, so
 that the net is split without adding a level. The copy is placed at the point
 of the feeding net's pin box nearest to the centre of those loads, to keep the
-feeding net from growing. Up to commit 2f07939 the copy was placed at that
-centre, and one copy stretched its feeding net from 38.5 to 129.9 um and
-reached 418 ps at global route (r24). At global route of r15's tree, 34 clock
+feeding net from growing. At global route of r15's tree, 34 clock
 nets had a load over 45 ps, nearly all such upper nets of 65 to 135 um. No
 other buffer is added to a balanced tree except the macro taps below.
 
@@ -586,13 +584,8 @@ above the nearest register leaf buffer, placed beside that branch buffer and
 shared by the macros of one branch. Each macro is thus clocked at the leaf
 level, and no register branch net reaches out to a macro. Each such copy is
 then moved toward its macro buffers, as far as the pin box of the net that
-feeds it reaches. Up to commit 92c770f the macro taps hung on the branch net
-itself. They stretched those nets to 60 to 103 um, and one of them took
-107 ps at global route (r23). The copies add loads to the level
+feeds it reaches. The copies add loads to the level
 above (83.8 ps at one such net at global route of r30), which is still open.
-Earlier flows tapped the hold macros one level higher to cut hold buffers on
-their inputs, which left their setup paths from P1 118.9 ps short at global
-route (r15) and stretched upper tree nets out to the macros.
 
 .. list-table:: Clock arrival at the tree stage, SS, placement parasitics (runs record r13)
    :header-rows: 1
@@ -622,13 +615,10 @@ Useful skew is allowed only for a register group that is listed with its
 offset. The skew check reports each such group apart, with its measured
 offset from the other registers of its clock, moves the group's arrivals back
 by the stated offset, and then holds the whole tree, the group included, to
-the 80 ps. No group is listed at present. Earlier flows clocked the P1 key
-bits of the scanner head and the queues' ``head_ready`` registers two buffer
-stages early (about 60 ps at SS), picked by name. That tap was removed
-because the tree without it had a narrower spread, less hold repair and a
-smaller setup TNS at the tree stage (runs record r13). The skew check keeps
-that group's stated offset of 60 ps for the layouts built with it (runs
-record r10), so that they are still judged the same way.
+the 80 ps. No layout of the current flow has such a group. The check
+states one, the P1 key bits of the scanner head and the queues'
+``head_ready`` registers clocked two buffer stages early, at 60 ps, so that
+the layouts that have it (runs record r10) are judged the same way.
 
 A clock gate's clock pin is reached one or two buffer delays before its
 registers, so its enable has that much less time than a register path, and
