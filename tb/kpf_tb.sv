@@ -59,6 +59,13 @@ module kpf_tb;
   event db_transfer_event;
   event core_reset_event;
 
+  // Edge times of the last transfers on din and db
+  realtime din_transfer_time = 0.0;
+  realtime db_transfer_time = 0.0;
+
+  // Extra length of the next pcie_clk low phase, in ns
+  real pcie_stretch = 0.0;
+
   // ------------------------------------------------------------------
   // Core-clock edge: monitor, memory model and input driver
 
@@ -130,6 +137,7 @@ module kpf_tb;
         bench.on_release(dout_data, bench.cycle);
       if (din_valid && din_ready === 1'b1) begin
         din_taken = 1'b1;
+        din_transfer_time = $realtime;
         bench.on_accept(din_data, bench.cycle);
       end
     end
@@ -218,6 +226,7 @@ module kpf_tb;
       bench.db_log_cycle[slot].push_back(bench.cycle);
       bench.db_log_pi[slot].push_back(db_data[31:16]);
       bench.stale_record(slot, bench.cycle);
+      db_transfer_time = $realtime;
       -> db_transfer_event;
     end
     if (!db_valid || taken) begin
@@ -1660,7 +1669,7 @@ module kpf_tb;
   endfunction
 
   // Check that descriptors of a slot left in order, with S[120] alone or without S[120]
-  function automatic void expect_released(input int slot, input logic [15:0] wqes[$], input bit flagged);
+  function automatic void expect_released(input int slot, input logic [15:0] wqes[$], input bit flagged, input bit quiet = 1'b0);
     int id;
     longint previous;
     int wrong;
@@ -1693,7 +1702,7 @@ module kpf_tb;
       end
     end
     how = flagged ? "with S[120] and zero SGE fields" : "normally";
-    if (wrong == 0)
+    if (wrong == 0 && !quiet)
       bench.note($sformatf("slot %0d: %0d descriptor(s) left in order %s", slot, wqes.size(), how));
   endfunction
 
@@ -1967,44 +1976,160 @@ module kpf_tb;
     drain(2000, "base restored");
   endtask
 
-  // Directed: sends presented right after their slot's first record since a PCIe reset
+  // Present a send on a stale slot and place the slot's record a set time after the send's transfer
+  task automatic record_after_send(input int slot, input real offset, input logic [23:0] keys [3], output int id,
+                                   output real measured);
+    realtime core_edge;
+    realtime pcie_edge;
+    realtime send_edge;
+    logic [15:0] wqe;
+
+    // Mark every slot stale
+    pcie_reset();
+    while (db_ready !== 1'b1)
+      cycles(1);
+    cycles(2);
+
+    // Choose the send's core edge and lengthen one pcie_clk cycle so that the record's edge trails it by the offset
+    // The clocks are asynchronous, so one longer pcie_clk cycle is a legal way to move its edges.
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge pcie_clk);
+    pcie_edge = $realtime;
+    #(0.05);
+    send_edge = core_edge + 4.0 * bench.core_period;
+    while (send_edge + offset < pcie_edge + 2.0 * bench.pcie_period)
+      send_edge += bench.core_period;
+    pcie_stretch = send_edge + offset - pcie_edge - 2.0 * bench.pcie_period;
+
+    // Ring now so that the record goes out at the second pcie_clk edge, and queue the send 1.5 cycles ahead of its edge
+    ring(slot, bench.wqe_next[slot] + 16'd1);
+    #(send_edge - 1.5 * bench.core_period - $realtime);
+    wqe = bench.wqe_next[slot];
+    put(bench.make_send(slot, 3, keys[0], keys[1], keys[2]));
+    drain(300, "send ahead of its record");
+
+    measured = db_transfer_time - din_transfer_time;
+    if (measured < offset - 0.002 || measured > offset + 0.002)
+      bench.fail($sformatf("slot-%0d record transferred %0.3f ns after its send, the sweep asked for %0.3f ns", slot, measured, offset));
+    id = find_descriptor(slot, wqe);
+  endtask
+
+  // Directed: stale slots after a PCIe reset, with sends on either side of their record
   task automatic test_stale_judgement();
     logic [23:0] hits [3];
     logic [15:0] held[$];
+    logic [15:0] waiting [SLOTS][$];
     logic [15:0] wqe;
     longint transfer_at;
+    longint reset_at;
+    longint last_release;
+    real measured;
+    real measured_min;
+    real measured_max;
+    int bound;
+    int total;
+    int missing;
+    int errors_before;
+    int slot;
     int id;
     int nearest;
     int farthest;
     bench.build_pools();
-    configure('0, '0, 1'b0, 32'h0000_0030);
-    ring_ahead(32'h0000_0010);
-    ring(5, bench.wqe_next[5]);
+    configure('0, '0, 1'b0, '1);
+    ring_ahead('1);
     wait_doorbells();
 
-    // Warm three keys on three banks
+    // Warm three keys on three banks with one send on every slot
+    bench.note("one send on every slot");
     hits[0] = bench.pool[0][0];
     hits[1] = bench.pool[1][0];
     hits[2] = bench.pool[2][0];
-    put(bench.make_send(4, 3, hits[0], hits[1], hits[2]));
-    drain(1000, "warm-up");
+    for (int s = 0; s < SLOTS; s++)
+      put(bench.make_send(s, 3, hits[s % 3], hits[(s + 1) % 3], hits[(s + 2) % 3]));
+    drain(1000, "one send on every slot");
 
-    // Hold slot-5 descriptors for a doorbell over a PCIe reset and never ring slot 5 again
-    bench.note("six slot-5 descriptors waiting for a doorbell at a PCIe reset, slot 5 never rung again");
+    // Hold descriptors on every slot behind a doorbell at their WQE index, six on slot 5 and two on the others
+    for (int s = 0; s < SLOTS; s++)
+      ring(s, bench.wqe_next[s]);
+    wait_doorbells();
+    cycles(10);
+    total = 0;
     for (int i = 0; i < 6; i++) begin
-      held.push_back(bench.wqe_next[5]);
-      if (i % 3 == 1)
-        put(bench.make_inv(5, bench.pool[3][i]));
-      else
-        put(bench.make_send(5, i % 4, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+      for (int s = 0; s < SLOTS; s++) begin
+        if (i >= 2 && s != 5)
+          continue;
+        waiting[s].push_back(bench.wqe_next[s]);
+        total++;
+        if (s == 5 && i % 3 == 1)
+          put(bench.make_inv(5, bench.pool[3][i]));
+        else
+          put(bench.make_send(s, (s + i) % 4, hits[i % 3], hits[(i + 1) % 3], hits[(i + 2) % 3]));
+      end
     end
     wait_accepted(1000);
     cycles(100);
-    if (bench.pending[5].size() != 6)
-      bench.fail($sformatf("%0d slot-5 descriptors held, expected 6", bench.pending[5].size()));
+    missing = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (bench.pending[s].size() != waiting[s].size())
+        missing++;
+    if (missing != 0)
+      bench.fail($sformatf("%0d slot(s) do not hold all their descriptors before the PCIe reset", missing));
+
+    // Reset the PCIe side, ring no slot and wait for every descriptor to leave with S[120]
+    // The bound allows the 16-cycle reset, the three-cycle judgement and the six-cycle
+    // latency of a descriptor without lookups, then one cycle for each descriptor held.
+    bound = 16 + 3 + 6 + total;
+    bench.note($sformatf("%0d descriptors of all %0d slots waiting at a PCIe reset, no slot rung again, bound %0d cycles", total, SLOTS,
+                         bound));
+    reset_at = bench.cycle;
     pcie_reset();
-    drain(500, "slot-5 descriptors after a PCIe reset");
-    expect_released(5, held, 1'b1);
+    while (bench.in_flight > 0 && bench.cycle < reset_at + bound)
+      cycles(1);
+    errors_before = bench.errors;
+    if (bench.in_flight > 0)
+      bench.fail($sformatf("%0d of %0d descriptors still held %0d cycles after the PCIe reset", bench.in_flight, total, bound));
+    last_release = reset_at;
+    for (int s = 0; s < SLOTS; s++) begin
+      expect_released(s, waiting[s], 1'b1, 1'b1);
+      foreach (waiting[s][i]) begin
+        id = find_descriptor(s, waiting[s][i]);
+        if (id >= 0 && bench.descs[id].released > last_release)
+          last_release = bench.descs[id].released;
+      end
+    end
+    if (bench.errors == errors_before)
+      bench.note($sformatf("all %0d left in order with S[120] and zero SGE fields, the last %0d cycles after the PCIe reset", total,
+                           last_release - reset_at));
+
+    // Ring the slots that still hold descriptors so that the run can go on
+    if (bench.in_flight > 0) begin
+      for (int s = 0; s < SLOTS; s++)
+        if (bench.pending[s].size() > 0)
+          ring(s, bench.wqe_next[s]);
+      drain(1000, "held descriptors after their doorbell");
+    end
+
+    // Place a slot's record 0 to 1.25 ns after its send, in steps of 0.05 ns
+    bench.note("26 sends on stale slots, each with its record 0 to 1.25 ns after it in steps of 0.05 ns");
+    measured_min = 1000.0;
+    measured_max = -1000.0;
+    errors_before = bench.errors;
+    for (int step = 0; step <= 25; step++) begin
+      slot = (7 * step + 3) % SLOTS;
+      record_after_send(slot, 0.05 * real'(step), hits, id, measured);
+      if (measured < measured_min)
+        measured_min = measured;
+      if (measured > measured_max)
+        measured_max = measured;
+      if (id < 0 || bench.descs[id].released < 0)
+        bench.fail($sformatf("slot-%0d send with its record %0.2f ns after it never left", slot, measured));
+      else if (bench.descs[id].sidecar[120])
+        bench.fail($sformatf("slot-%0d send with its record %0.2f ns after it on db left with S[120] (taken at cycle %0d, released at %0d)",
+                             slot, measured, bench.descs[id].accepted, bench.descs[id].released));
+    end
+    if (bench.errors == errors_before)
+      bench.note($sformatf("records %0.2f to %0.2f ns after their sends, every send left normally", measured_min, measured_max));
 
     // Present a send 0 to 8 cycles after its record, at each PCIe edge phase
     // The two clocks align again every five PCIe cycles, so five phases cover every pair of edges.
@@ -2195,7 +2320,8 @@ module kpf_tb;
       pcie_clk = 1'b1;
       #(bench.pcie_period / 2.0);
       pcie_clk = 1'b0;
-      #(bench.pcie_period / 2.0);
+      #(bench.pcie_period / 2.0 + pcie_stretch);
+      pcie_stretch = 0.0;
     end
   end
 
