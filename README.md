@@ -10,14 +10,28 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of runs record r41 (RTL of commit 5a27c47, the hold column
+The routed layout of runs record r41 (RTL of commit 5a27c47, before the
+stale-slot change, the hold column
 of r37 with the tree stage of commit 9712dd6, routed, taken through the ECO
 and threshold-swap stages of commit a04284d, a second ECO round of commit
 96be2b1 and a third of commit 73c9e86), drawn with the `layout-picture`
 target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
 (magenta) and M7 (cyan). `runs/clocks.png` shows its clock tree.
 
-The design is **not signed off**. Five layouts have been routed in detail:
+The design is **not signed off**, and no layout of the current RTL and
+constraints has been routed. Commit 179d2c8 changed the release of
+descriptors after a PCIe reset (every slot is stale until its next doorbell
+record, and a stale slot's descriptors leave at once with `S[120]` set, so
+that a slot disable reaches the block whatever stands ahead of it) and the
+derates of both SDCs (late cells 1.1025, the macros 1.21275 late and 0.855
+early, in place of 1.10, and 1.10 and 0.90). Run r43 takes that commit
+from synthesis; it reached global routing without overflow, setup -10.7 ps
+(TNS -15.4 ps) at SS and hold +2.5 ps at FF with the global router's
+parasitics, and its detailed route was started. Every routed figure below comes from
+the RTL of commit 5a27c47 under the former derates, and, since the macros
+have only typical views, the routed timing figures are estimates.
+
+Five layouts have been routed in detail:
 the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
 command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
 542f1ef (r32) and the RTL of commit 5a27c47 twice, with the hold macros back
@@ -44,7 +58,8 @@ RTL freeze, 308.016 x 257.040 um (core 303.696 x 252.720 um).
 ## Targets and results
 
 Each row names the run and commit that made it. Placement, tree and
-global-route figures come from r36 (RTL of commit 5a27c47, tree stage of
+global-route figures come from r43 (RTL and constraints of commit 179d2c8,
+flow of the same commit, from a clean build folder on 8 threads), r36 (RTL of commit 5a27c47, tree stage of
 commit ff19624, routing stage of commit e27204f, built from a clean
 `build/` on 8 threads) and from r37 and r38b (the same RTL placed again
 with the hold column), at SS with placement parasitics up to the tree and
@@ -63,21 +78,21 @@ sign-off run (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`, RTL of 7dc3a12 (r21) |
+| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`, RTL of 179d2c8 with the bench of 9441ea0 (and r21) |
 | Hit latency | at most 13 cycles | 10 cycles | same |
-| Cells | 150,000 planned (early estimate 50,000); sign-off allows 1.5 times | 155,504 with buffers and ties, 27,154 flops, 17.3 % SLVT (542f1ef); 156,732 and 27,298 flops (5a27c47) | `make synth`, r32 and r35 |
+| Cells | 150,000 planned (early estimate 50,000); sign-off allows 1.5 times | 158,455 with buffers and ties, 27,458 flops, 17.3 % SLVT (179d2c8, r43; the sign-off command's `size` passes); 155,504 with buffers and ties, 27,154 flops, 17.3 % SLVT (542f1ef); 156,732 and 27,298 flops (5a27c47) | `make synth`, r43, r32 and r35 |
 | Utilization at the floorplan | 48 % | 50.3 % with the hold column (r37), 49.9 % with the back-to-back group (5a27c47) and 49.8 % (542f1ef), in the outline fixed at freeze, listed as a miss by the floorplan check | `make floorplan` and `make check-floorplan`, r37, r35 and r32 |
 | Aspect ratio | 1.2:1 | 1.2:1 | same |
 | Die area | at most 79,173 um2, the outline fixed at RTL freeze | 79,172.4 um2 (308.016 x 257.040 um) | `make floorplan`, r15 |
-| Setup at SS, placed, aged | 0 ps slack | +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r36 and r37 |
-| Setup / hold after the tree | 0 ps | -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r36 and r37 |
-| Setup / hold at global route | 0 ps | -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r42, r41, r40 and r36e |
-| Hold after routing | 0 ps | met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r42, r41 and r40 |
+| Setup at SS, placed, aged | 0 ps slack | +35.0 ps after global placement, +30.4 ps after detailed placement, new derates (r43); +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r43, r36 and r37 |
+| Setup / hold after the tree | 0 ps | -17.2 ps, TNS -63.1 ps / +4.9 ps at FF after the func hold pass, +5.0 ps after the shift hold pass, new derates (r43); -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r43, r36 and r37 |
+| Setup / hold at global route | 0 ps | -10.7 ps, TNS -15.4 ps / +2.5 ps at FF (func), no overflow, new derates (r43); -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r43, r36, r37, r38 and r38b |
+| Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views), RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r42, r41, r40 and r36e |
+| Hold after routing | 0 ps | estimate (typical-only macro views), RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r42, r41 and r40 |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 took 129 minutes for its single-threaded audit of `func` at SS and was stopped 70 minutes into its audit of `shift` at SS | sign-off run r10 |
 | Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r42, r41, r40 and r36e |
 | Clock transition | 45 ps | 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40 |
-| Clock skew (register arrival spread) | 80 ps | 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
+| Clock skew (register arrival spread) | 80 ps | without the 14 macro clock pins, which the clock check includes from commit 179d2c8 on and has not yet read on a layout: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
 | Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r41, r40, r32n and r27 (runs without `--record`) |
@@ -85,11 +100,11 @@ sign-off run (`runs/signoff.csv`).
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r41 and r39; 126.2 mW on r10) | sign-off command's `power` on r41 and r39 |
 | SLVT share | at most 35 % | 7.59 % of 214,756 cells, no flop or clock buffer off LVT | `make check-layout` on r41 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | `make mutants`, RTL of 542f1ef with the tests of r33, and RTL of 5a27c47 (r35) |
-| Coverage (lines / branches) | 90 % / 90 % | pass | sign-off run r10 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of 179d2c8 with the bench of 9441ea0 |
+| Coverage (lines / branches) | 90 % / 90 % | 100 % (878 of 878) / 100 % (357 of 357) | sign-off command's `coverage` in `make bench` (CI), RTL of 179d2c8 with the bench of 9441ea0 |
 | Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r41 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r41 (not signed off), LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views` on r41, runs/r41_third_eco_round.rst |
-| CI time | about 20 minutes | 34 minutes (2,016 s) for the landing of 6f64ef8; a clean-clone run of `.ci/run` of commit 621f214 with an empty HOME passed all 15 steps in 2,164 s beside layout and sign-off runs (global placement 1,097 s, early sign-off run 1,041 s) | `.ci/run` |
+| CI time | about 20 minutes | a clean-clone run of `.ci/run` of commit 9441ea0 with an empty HOME passed all 15 steps in 1,609 s (27 minutes) beside a layout run (global placement 816 s, early sign-off run 773 s, testbench with coverage 44 s, mutants 277 s); 23 minutes (1,387 s) for the landing of 479ae3d | `.ci/run` |
 
 ## What is closed and what is open
 
@@ -97,12 +112,15 @@ Closed:
 - The specification, the interface document, the integration notes, the
   design review table and the Python reference model, and Murphi models of
   the message protocol and of the bank pipeline (`make model`, outside CI).
-- RTL of every unit at full size, with all 14 macros. The RTL of 5a27c47
-  passes the testbench, the mutants' limits, the four-state reset run and
-  coverage (r35).
-- The self-checking testbench: 12 runs pass on the RTL (with the directed
-  cases of r25 and r33) and on the final netlist of the frozen RTL's routed
-  layout (`gatesim`, r10). Every control mutant is caught (r33).
+- RTL of every unit at full size, with all 14 macros. The RTL of 179d2c8
+  passes the testbench, the mutants' limits (29 of 30 and 20 of 20) and
+  coverage (878 of 878 lines, 357 of 357 branches), all run in CI.
+- The self-checking testbench: 12 runs pass on the RTL of 179d2c8, among
+  them one test for each resource that descriptors hold after a PCIe reset
+  (window entries, hold slots, fence rows, idle), each with a slot disable
+  behind a waiting packet, which stop with descriptors held on the RTL of
+  479ae3d, and a sweep of the stale judgement. The runs also passed on the
+  final netlist of the frozen RTL's routed layout (`gatesim`, r10).
 - Constraints for the `func` and `shift` modes, and every flow stage from
   synthesis to GDS, and the hand-off views.
 - Detailed routing of the full block without a router violation (r27),
@@ -111,11 +129,9 @@ Closed:
   saved guides), followed by threshold swaps without rerouting (r39), and
   a second and a third ECO round with their own routes and swaps (r40,
   r41).
-- Setup and hold: the sign-off command's `slack` passes every item on r42,
-  in both modes at every corner (setup +8.2 ps, hold +6.9 ps at worst), and
-  on r41 (hold +0.3 ps) before the last hold pass.
 - Static IR drop within 2 % on both rails: 0.98 % on VDD and 1.04 % on VSS
-  at 132.2 mW, by the sign-off command's `power` and `ir` on r41 and r39.
+  at 132.2 mW, by the sign-off command's `power` and `ir` on r41 and r39
+  (RTL of 5a27c47).
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode (gated registers included
   in shift mode), threshold voltages and channel straps, trunk segments,
@@ -138,6 +154,13 @@ Closed:
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
+- A routed layout of the current RTL and constraints (commit 179d2c8 on).
+  r43 reached global routing (runs record r43). On the RTL of 5a27c47 under the former derates, the sign-off
+  command's `slack` passed every item on r42 in both modes at every corner
+  (setup +8.2 ps, hold +6.9 ps at worst), an estimate, since the macros have
+  typical views only. The macro paths lose about 24 ps more at SS under the
+  new macro derate (218 ps from clock to output, 1.21275 against 1.10), and
+  every other path 0.25 % of its late cell delay.
 - Clock transition. r41 has 20 clock pins over 45 ps at SS, 16 at TT and
   16 at FF (own clock check), worst 66.2 ps at SS. They are the upper
   buffers of the output buffer's entry clocks, one split branch buffer with
@@ -175,10 +198,10 @@ it):
 - Starting utilization: 50.3 % with the hold column (r37), whose macros cut
   more rows, and 49.9 % with the back-to-back group, against 48 % in the
   outline fixed at RTL freeze.
-- CI: the landing of commit 6f64ef8 took 2,016 s (34 minutes) against an
-  aim of 20. A clean-clone run of `.ci/run` of commit 621f214 with an empty
-  HOME passed all 15 steps in 2,164 s beside layout runs (global placement
-  1,097 s, the early sign-off run 1,041 s, which run one after the other).
+- CI: a clean-clone run of `.ci/run` of commit 9441ea0 with an empty HOME
+  took 1,609 s (27 minutes) against an aim of 20, beside a layout run. The
+  flow group decides it: global placement 816 s and the early sign-off run
+  773 s, one after the other.
 - Release: the hand-off views are built from r41, which is not signed off
   and differs from r42 by two hold buffers,
   and no `make signoff` has run from a clean checkout. The stages to GDS
@@ -186,7 +209,16 @@ it):
   to r41 each start from the databases of an earlier run.
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
-  (r33).
+  (r33). `+test=resets +seed=9`, which is not among the bench's runs,
+  fails with `db_ready` high at a `pcie_clk` edge during a reset: the bench
+  asserts the reset at exactly that edge (4,592.716 ns), a tie between
+  events of the simulation, which the bench does not avoid. The bench allows
+  a descriptor that was picked before a PCIe reset to leave normally only
+  within 16 cycles of the reset, so one held longer by `dout_ready` would be
+  flagged wrongly; no run does this. The bench catches a stale judgement after one
+  quiet cycle or none, but passes with two in place of three, because in
+  simulation a synchronizer never takes the extra cycle that a metastable
+  first stage can take.
 
 ## Using the repository
 
@@ -195,7 +227,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the sign-off command on the lock, the design
-description, the testbench and the mutants, the four-state reset run and the
+description, the testbench, its coverage and the mutants, the four-state reset run and the
 bad-input cases of the own checks, and beside them, on cores of their own,
 the flow through global placement with scan stitching (without the
 timing-driven rounds), `signoff run --early` on the placed database, and the
