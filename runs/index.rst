@@ -423,10 +423,10 @@ and overflow are not measured before routing.
      - 2 hold buffers; 20 slew pins at SS by the sign-off command, as on r41
    * - r43 stale slots and aged macro derates from synthesis (runs/r43_stale_slots_and_derates.rst)
      - 179d2c8
-     - global route; detailed route started
-     - -10.7 ps at global route (global router's parasitics); +30.4 ps after placement
-     - -15.4 ps at global route
-     - +2.5 ps (FF) at global route
+     - detailed route, and (r43n) the final stage without ECO rounds
+     - -7.9 ps (r43n, flow's final report, extracted); -10.7 ps at global route; +30.4 ps after placement
+     - -19.9 ps (r43n); -15.4 ps at global route
+     - -17.1 ps, TNS -123.7 ps (FF, r43n); +2.5 ps at global route
      - 0
-     - not routed in detail at the time of this record
-     - 45,338 um2 (59 % of the core) at global route; 158,455 cells from synthesis
+     - 0 router violations
+     - 45,338 um2 (59 % of the core) at global route; 158,455 cells from synthesis; register spread 76.6 ps at SS with the macro clock pins, 31 clock pins over 45 ps at SS (r43n)

@@ -88,9 +88,69 @@ clock pins over 45 ps. The placement estimate of the clock wires is not
 the routed figure, and the check judges the final layout with its extracted
 wires, which r43 has not reached.
 
-The detailed route was started after global routing and had not ended
-when this record was written.
+The detailed route took 85 minutes on 8 threads (peak 32.6 GB) and ended
+with no violation (79,543 after the first iteration, 0 after the seventh
+stubborn-tiles iteration). r43n is that routed database taken straight
+through the final stage and GDS, without the ECO rounds and threshold swaps
+that the flow runs between them, to read the current design on extracted
+wires:
 
-Not run in this session: the ECO rounds, the threshold swaps, the final
-stage with its extraction, GDS, the sign-off command's layout items and the
-own layout checks on r43.
+.. code-block:: text
+
+   6_final: setup WNS -7.9 ps, TNS -19.9 ps at SS, hold WNS -17.1 ps, TNS -123.7 ps at FF
+
+The worst hold path ends at a write data pin of bank 3's data macro
+(``bank_fill_ctx[116]``). The flow's electrical report lists slew misses up
+to 353 ps at SS, which the ECO rounds are there to mend.
+The sign-off command's ``slack`` and ``electrical`` on r43n:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.007908 ns (at least 0), u_key_window.g_entry[22].u_order_ctl.state_fetch_request$_SDFF_PN0_/QN
+        to g_xlat_bank[1].u_xlat_bank.u_macro.u_macro/addr_in[4]; 5 of 57375 endpoints miss, by 0.01992 ns in all
+   fail hold/func/FF: -0.017139 ns (at least 0), u_fetch_unit.bank_fill_ctx[116]$_DFF_P_/QN
+        to g_ctx_bank[3].u_ctx_bank.u_data.u_macro/wd_in[116]; 8 of 57357 endpoints miss, by 0.05879 ns in all
+   fail hold/func/TT: -0.003143 ns, the same path; 2 endpoints
+   fail slew/func/SS: 4500 pins over; worst place91635/A 0.3532 ns (at most 0.075)
+   fail slew/func/TT: 1737 pins over
+   fail slew/func/FF: 1289 pins over
+
+Shift mode reads the same slew counts and the same hold path (7 endpoints at
+FF, 1 at TT) and meets setup. Every miss is of the kind that the ECO rounds
+and the last hold pass mend on the earlier layouts (r39 to r42): on r41 the
+same command read setup +8.2 ps, hold +0.3 ps and 20 slew pins at SS after
+three rounds. The worst setup and hold paths both end at macro pins, and the
+command marks them as estimates, since the macro views are typical only.
+
+The own clock check read three of its six runs on r43n (func at SS and FF,
+shift at SS), with the 14 macro clock pins in the ``core_clk`` spread
+(27,112 pins, 27,098 flops and the macros):
+
+.. list-table:: Own clock check on r43n
+   :header-rows: 1
+
+   * - Run
+     - Spread (ps)
+     - Clock pins over 45 ps
+     - Worst transition (ps)
+   * - func SS
+     - 76.6 (403.9 to 480.5)
+     - 31 and 1 on ``pcie_clk``
+     - 61.1 (``clkbuf_4_15__f_core_clk_split_copy/A``)
+   * - shift SS
+     - 76.6
+     - 31 and 1
+     - 61.1
+   * - func FF
+     - 51.7
+     - 8 and 1
+     - 55.5
+
+Neither end of the spread is a macro. The TT runs and shift at FF were not
+run, so the check itself has no verdict on r43n.
+
+``runs/r43n_layout.png`` is r43n drawn with the ``layout-picture`` script.
+
+Not run: the ECO rounds, the threshold swaps, the last hold pass, the
+sign-off command's other layout items, and the own trunk, layout,
+reserved-track and scan checks on r43.

@@ -18,20 +18,24 @@ and threshold-swap stages of commit a04284d, a second ECO round of commit
 target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
 (magenta) and M7 (cyan). `runs/clocks.png` shows its clock tree.
 
-The design is **not signed off**, and no layout of the current RTL and
-constraints has been routed. Commit 179d2c8 changed the release of
+The design is **not signed off**. Commit 179d2c8 changed the release of
 descriptors after a PCIe reset (every slot is stale until its next doorbell
 record, and a stale slot's descriptors leave at once with `S[120]` set, so
 that a slot disable reaches the block whatever stands ahead of it) and the
 derates of both SDCs (late cells 1.1025, the macros 1.21275 late and 0.855
-early, in place of 1.10, and 1.10 and 0.90). Run r43 takes that commit
-from synthesis; it reached global routing without overflow, setup -10.7 ps
-(TNS -15.4 ps) at SS and hold +2.5 ps at FF with the global router's
-parasitics, and its detailed route was started. Every routed figure below comes from
-the RTL of commit 5a27c47 under the former derates, and, since the macros
-have only typical views, the routed timing figures are estimates.
+early, in place of 1.10, and 1.10 and 0.90). Run r43 takes that commit from
+synthesis and was routed in detail with no router violation. Taken straight
+to the final stage without the ECO rounds (r43n), it misses setup by 7.9 ps
+at SS and hold by 17.1 ps at FF by the sign-off command, with 4,500 pins
+over the slew limit at SS, misses of the kinds that the ECO rounds mend. Its
+register arrival spread, the macro clock pins now included, is 76.6 ps at
+SS (runs record r43). The ECO rounds, which take the flow from synthesis
+well beyond one working session, have not been run on it. Unless a row
+names r43, every routed figure below comes from the RTL of commit 5a27c47
+under the former derates, and, since the macros have only typical views,
+the routed timing figures are estimates.
 
-Five layouts have been routed in detail:
+Besides r43, five layouts have been routed in detail:
 the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
 command's full run), the RTL of commit 7dc3a12 (r27), the RTL of commit
 542f1ef (r32) and the RTL of commit 5a27c47 twice, with the hold macros back
@@ -87,14 +91,14 @@ sign-off run (`runs/signoff.csv`).
 | Setup at SS, placed, aged | 0 ps slack | +35.0 ps after global placement, +30.4 ps after detailed placement, new derates (r43); +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r43, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -17.2 ps, TNS -63.1 ps / +4.9 ps at FF after the func hold pass, +5.0 ps after the shift hold pass, new derates (r43); -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r43, r36 and r37 |
 | Setup / hold at global route | 0 ps | -10.7 ps, TNS -15.4 ps / +2.5 ps at FF (func), no overflow, new derates (r43); -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r43, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views), RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r42, r41, r40 and r36e |
-| Hold after routing | 0 ps | estimate (typical-only macro views), RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r42, r41 and r40 |
+| Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views): -7.9 ps at SS in `func` on r43n (5 endpoints, into a translation macro's address; routed, no ECO round, new derates); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r43n, r42, r41, r40 and r36e |
+| Hold after routing | 0 ps | estimate (typical-only macro views): -17.1 ps at FF on r43n (8 endpoints, into a data macro's write data; no ECO round or last hold pass); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r43n, r42, r41 and r40 |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 took 129 minutes for its single-threaded audit of `func` at SS and was stopped 70 minutes into its audit of `shift` at SS | sign-off run r10 |
-| Data transition | 75 ps | 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r42, r41, r40 and r36e |
-| Clock transition | 45 ps | 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40 |
-| Clock skew (register arrival spread) | 80 ps | without the 14 macro clock pins, which the clock check includes from commit 179d2c8 on and has not yet read on a layout: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
+| Data transition | 75 ps | r43n (routed, no ECO round): 4,500 pins over at SS, 1,737 at TT, 1,289 at FF, worst 353.2 ps; after three ECO rounds on the RTL of 5a27c47: 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r43n, r42, r41, r40 and r36e |
+| Clock transition | 45 ps | r43n (routed, no ECO round): 31 pins over at SS (worst 61.1 ps at a split copy of an upper branch buffer) and 8 at FF, both modes at SS; r41: 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40; own clock check on r43n |
+| Clock skew (register arrival spread) | 80 ps | 76.6 ps at SS in both modes and 51.7 ps at FF in `func`, the 14 macro clock pins included, r43n (routed, no ECO round; TT and shift FF not run); without the macro pins: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
-| Router violations | 0 | 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r39, r40, r41, r36e and r36n |
+| Router violations | 0 | 0 after the route of r43 (85 minutes on 8 threads, peak 32.6 GB); 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r43, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r41, r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r41, and the same on r39, drop map of r39 in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r41 and r39 |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
@@ -155,7 +159,13 @@ Closed:
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
 - A routed layout of the current RTL and constraints (commit 179d2c8 on).
-  r43 reached global routing (runs record r43). On the RTL of 5a27c47 under the former derates, the sign-off
+  r43 was routed with no router violation, and r43n, its route taken
+  straight to the final stage, misses setup by 7.9 ps at SS (5 endpoints)
+  and hold by 17.1 ps at FF (8 endpoints), with 4,500 pins over the slew
+  limit at SS, by the sign-off command's `slack` and `electrical` (runs
+  record r43). The ECO rounds, their threshold swaps and the last hold
+  pass, which mended these kinds of miss on r39 to r42, take the flow past
+  a working session from synthesis, and have not been run on r43. On the RTL of 5a27c47 under the former derates, the sign-off
   command's `slack` passed every item on r42 in both modes at every corner
   (setup +8.2 ps, hold +6.9 ps at worst), an estimate, since the macros have
   typical views only. The macro paths lose about 24 ps more at SS under the
