@@ -12,10 +12,13 @@ The views and their figures below come from runs record r41, the RTL of
 commit 5a27c47 with the hold macros in one column, routed and taken through
 three rounds of the ECO stage and their threshold swaps. The few figures
 that r41 has not measured name their own run. That layout is **not signed
-off**. The sign-off command's slack check passes on it in both modes at
+off**, and it predates both the release rule for stale slots and the
+derates of the current constraints (see `Aging`_). Under the former
+derates the sign-off command's slack check passes on it in both modes at
 every corner (setup +8.2 ps and hold +0.3 ps at worst), but its electrical
 check finds 20 pins over the 75 ps transition limit at SS and 2 at TT, and
-neither its clock check nor its IR check has been run to the end on r41.
+its clock check has not been run to the end on r41. The ports are the same
+on the current RTL.
 Use these views to plan the floorplan, the power grid and the top-level
 timing budget. They will be written again from the signed-off layout, and
 any figure here can change with it.
@@ -690,9 +693,10 @@ derate the block's arcs again. Derate your own cells in the same way, so
 that the two halves of each port path age alike. Hold inside the block is
 checked with the aged clock, which is stricter than an unaged check.
 
-Note that the models of r41 and the sign-off slack of r41 and r42 were
-obtained with a late cell derate of 1.10 and with 1.10 late and 0.90 early on
-the macros. The factors above take effect with the next layout run.
+Note that the timing models of r41 and the sign-off slack of r41 and r42
+were obtained with a late cell derate of 1.10 and with 1.10 late and 0.90
+early on the macros. r43 is the first layout timed with the factors above,
+and no timing models have been written from it.
 
 Limits of the timing models
 ---------------------------
@@ -701,7 +705,7 @@ The models describe only the ports, with these limits:
 
 - No path inside the block. The block's own timing is judged by the
   sign-off command, which on r41 meets setup at 800 MHz and hold at every
-  corner, aged.
+  corner under the former derates.
 - No crosstalk. Coupling capacitance counts as ground capacitance.
 - The macros have typical views only, with a further 10 % both ways in
   their derates (see `Aging`_).
