@@ -165,14 +165,20 @@ it):
   limit at SS, by the sign-off command's `slack` and `electrical` (runs
   record r43). The ECO rounds, their threshold swaps and the last hold
   pass, which mended these kinds of miss on r39 to r42, take the flow past
-  a working session from synthesis, and have not been run on r43. On the RTL of 5a27c47 under the former derates, the sign-off
+  a working session from synthesis, and have not been run on r43. On the
+  RTL of 5a27c47 under the former derates, the sign-off
   command's `slack` passed every item on r42 in both modes at every corner
   (setup +8.2 ps, hold +6.9 ps at worst), an estimate, since the macros have
   typical views only. The macro paths lose about 24 ps more at SS under the
   new macro derate (218 ps from clock to output, 1.21275 against 1.10), and
-  every other path 0.25 % of its late cell delay.
-- Clock transition. r41 has 20 clock pins over 45 ps at SS, 16 at TT and
-  16 at FF (own clock check), worst 66.2 ps at SS. They are the upper
+  every other path 0.25 % of its late cell delay. On r43 at global route
+  the paths from the macros kept about 400 ps of slack and those into them
+  about 330 ps in a probe with placement parasitics, while the worst paths
+  of r43n end at macro pins through their setup and hold checks.
+- Clock transition. r43n has 31 clock pins over 45 ps at SS (worst
+  61.1 ps, split copies of two upper branch buffers) and 8 at FF, before
+  any ECO round sizes clock drivers. r41 has 20 clock pins over 45 ps at
+  SS, 16 at TT and 16 at FF (own clock check), worst 66.2 ps at SS. They are the upper
   buffers of the output buffer's entry clocks, one split branch buffer with
   its copies, the first root buffer and one delay buffer. Their drivers are
   BUFx24 with 21 to 32 ps at their outputs, and the rest is gained along
