@@ -79,7 +79,9 @@ placement, -40.2 ps after the tree and -3.7 ps at global route, and r38b
 those into them about 330 ps at global route in a probe with placement
 parasitics, so the macro derate binds no path.
 
-The sign-off command's ``crossings`` passes on the tree-stage database with
+The sign-off command's early run passes on r43's timing-driven global
+placement with the new constraints (lock, placement, exceptions, sdc and
+constrained, 780 s on 6 threads). Its ``crossings`` passes on the tree-stage database with
 the waiver narrowed to the doorbell FIFO words (54,272 crossings from the
 FIFO storage qualified, none unlisted). The own clock check on the tree-stage
 database with placement parasitics, its first reading with the 14 macro
