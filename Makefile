@@ -153,10 +153,11 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 # Engineering change on the routed database
 ECO_SETUP_MOVES ?= 100
 ECO_REPAIR_DESIGN ?= 1
-export ECO_SETUP_MOVES ECO_REPAIR_DESIGN
+ECO_REROUTE ?= changed
+export ECO_SETUP_MOVES ECO_REPAIR_DESIGN ECO_REROUTE
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN)
+	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN) reroute=$(ECO_REROUTE)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
 	ECO_MODE=shift $(RUN_OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
@@ -187,7 +188,7 @@ export ECO_ROUNDS
 
 define eco_round
 $$(FLOW_DIR)/eco$(1).sha: $$(FLOW_DIR)/$(2) FORCE
-	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $$(FUNC_SDC) $$(SHIFT_SDC) -- threads=$$(NUM_CORES) setup_moves=$$(ECO_SETUP_MOVES) repair_design=$$(ECO_REPAIR_DESIGN) design_margin=$$(ECO$(1)_DESIGN_MARGIN) hold_margin=$$(ECO$(1)_HOLD_MARGIN)
+	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $$(FUNC_SDC) $$(SHIFT_SDC) -- threads=$$(NUM_CORES) setup_moves=$$(ECO_SETUP_MOVES) repair_design=$$(ECO_REPAIR_DESIGN) reroute=$$(ECO_REROUTE) design_margin=$$(ECO$(1)_DESIGN_MARGIN) hold_margin=$$(ECO$(1)_HOLD_MARGIN)
 
 $$(FLOW_DIR)/5_eco$(1).odb: $$(FLOW_DIR)/eco$(1).sha
 	ECO_ROUND=$(1) ECO_MODE=shift ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \

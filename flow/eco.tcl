@@ -360,29 +360,45 @@ puts "eco: round $round, $mode pass, $added cells added, $resized resized, $flav
 # layout was routed globally again, which took about 2.5 hours with the
 # trunk planning and undid most of the slew repair (3,977 pins over the
 # limit after the reroute of r32e against 2,443 nets repaired before it).
+#
+# ECO_REROUTE=changed (the default) routes the changed nets only and keeps
+# every other wire, as the last hold pass does. The route of every signal
+# net along its guides (ECO_REROUTE=all) took 92 to 113 minutes a round on
+# r39 to r41 and moved the wires of every net, so that each round's reroute
+# opened new setup, hold and transition misses for the next round to mend.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {changed all}} {
+  error "eco: ECO_REROUTE must be changed or all, not $reroute"
+}
 if {$mode eq "func"} {
   global_route -end_incremental \
     -congestion_report_file $build/reports/${tag}_congestion.rpt
 
-  # Route every signal net again along its guides
+  # With ECO_REROUTE=all, route every signal net again along its guides
   # The routing stage saves its guides with the layout, so every net is
   # routed again inside the guides it had, and the changed nets inside the
-  # guides just made. The
-  # detailed router did not keep the wires of a partly routed layout: on
-  # r36e, with the guides of the routed nets cleared or not, it reported 3.7
-  # million violations at 30 % of its first pass and was stopped at 45 GB.
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # guides just made. On r36e the detailed router did not keep the wires
+  # of a partly routed layout: with the guides of the routed nets cleared
+  # or not, it reported 3.7 million violations at 30 % of its first pass
+  # and was stopped at 45 GB. Since r42 the last hold pass has routed its
+  # changed nets with every other wire kept, in 29 minutes and with no
+  # violation, after the global router's incremental mode had given them
+  # guides, which is what ECO_REROUTE=changed does here.
+  if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
   detailed_route \
     -output_drc $build/reports/${tag}_drc.rpt \
     -verbose 1
+  puts "eco: round $round routed ($reroute nets)"
 }
 check_placement -verbose
 write_db $output
