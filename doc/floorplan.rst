@@ -387,7 +387,8 @@ count (``NUM_CORES``, 8 by default).
        then slew and capacitance repair, changed nets unrouted), then
        ``5_eco.odb`` (setup and hold repair on wires extracted again, a
        global route of the nets that any pass changed and a detailed route
-       of every signal net along its guides)
+       of those nets with every other wire kept, or of every signal net
+       along its guides with ``ECO_REROUTE=all``)
      - a placement violation
    * - ``eco-vt``
      - ``5_eco.spef``, then ``5_eco_vt.odb`` (data cells on paths within

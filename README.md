@@ -225,16 +225,21 @@ it):
   to r41 each start from the databases of an earlier run.
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
-  (r33). `+test=resets +seed=9`, which is not among the bench's runs,
-  fails with `db_ready` high at a `pcie_clk` edge during a reset: the bench
-  asserts the reset at exactly that edge (4,592.716 ns), a tie between
-  events of the simulation, which the bench does not avoid. The bench allows
+  (r33). The bench judges the readies under reset only at clock edges
+  after the reset's assertion, since at an edge that coincides with it the
+  sampled value depends on the simulator's order of events.
+  `+test=resets` with seeds 9 to 30, which are not among the bench's runs,
+  pass on the RTL of 179d2c8. The bench allows
   a descriptor that was picked before a PCIe reset to leave normally only
   within 16 cycles of the reset, so one held longer by `dout_ready` would be
   flagged wrongly; no run does this. The bench catches a stale judgement after one
   quiet cycle or none, but passes with two in place of three, because in
   simulation a synchronizer never takes the extra cycle that a metastable
-  first stage can take.
+  first stage can take. A probe outside the bench swept a record 0 to
+  3.75 ns after its send in 10 and 50 ps steps: the record cleared the
+  stale mark at most 3.000 cycles after its transfer, and the two-cycle
+  judgement first flagged a send at 2.5 ns, beyond the one cycle within
+  which the interface promises a normal release.
 
 ## Using the repository
 
