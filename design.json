@@ -75,7 +75,7 @@
       "+test=doorbell,disable_behind_window,disable_behind_hold,disable_behind_fence,disable_behind_idle,stale_judgement +seed=2",
       "+test=config +seed=4",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,picked_at_reset +seed=2",
       "+test=backpressure +seed=11",
       "+test=resets,stale_judgement +seed=6"
     ]

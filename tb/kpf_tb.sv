@@ -63,6 +63,10 @@ module kpf_tb;
   realtime din_transfer_time = 0.0;
   realtime db_transfer_time = 0.0;
 
+  // Times at which each reset was last asserted
+  realtime core_reset_time = 0.0;
+  realtime pcie_reset_time = 0.0;
+
   // Extra length of the next pcie_clk low phase, in ns
   real pcie_stretch = 0.0;
 
@@ -70,6 +74,7 @@ module kpf_tb;
   // Core-clock edge: monitor, memory model and input driver
 
   always @(posedge core_clk) begin
+    bit core_held;
     bit din_taken;
     bit rsp_taken;
     int index;
@@ -77,8 +82,13 @@ module kpf_tb;
     read_t read;
     logic [63:0] filler;
 
+    // Judge only edges after the assertion. A reset asserted at the instant
+    // of an edge must clear the readies by the next edge, and in simulation
+    // the value sampled at that edge races with the reset.
+    core_held = !core_rst_n && core_reset_time < $realtime;
+
     // Readies and outputs under reset
-    if (bench.checks_armed && !core_rst_n) begin
+    if (bench.checks_armed && core_held) begin
       if (din_ready === 1'b1)
         bench.fail("din_ready high at a core_clk edge during core reset");
       if (fch_rsp_ready === 1'b1)
@@ -88,7 +98,7 @@ module kpf_tb;
       if (bench.core_low_edges >= 1 && fch_req_valid === 1'b1)
         bench.fail("fch_req_valid high after the first core_clk edge of a core reset");
     end
-    if (!core_rst_n) begin
+    if (core_held) begin
       bench.core_low_edges++;
       bench.core_release_cycle = bench.cycle;
     end else begin
@@ -107,8 +117,10 @@ module kpf_tb;
         foreach (bench.reads[i])
           if (bench.reads[i].tag == bench.rsp_tag)
             index = i;
-        if (index >= 0)
+        if (index >= 0) begin
+          bench.on_response(bench.reads[index], bench.cycle);
           bench.reads.delete(index);
+        end
         bench.rsp_busy = 1'b0;
       end
 
@@ -216,9 +228,13 @@ module kpf_tb;
   // PCIe-clock edge: doorbell driver
 
   always @(posedge pcie_clk) begin
+    bit held;
     bit taken;
     int slot;
-    if (bench.checks_armed && (!core_rst_n || !pcie_rst_n) && db_ready === 1'b1)
+
+    // Judge db_ready only at edges after an assertion, as on the core side
+    held = (!core_rst_n && core_reset_time < $realtime) || (!pcie_rst_n && pcie_reset_time < $realtime);
+    if (bench.checks_armed && held && db_ready === 1'b1)
       bench.fail("db_ready high at a pcie_clk edge during a reset");
     taken = core_rst_n && pcie_rst_n && db_valid && db_ready === 1'b1;
     if (taken) begin
@@ -249,8 +265,9 @@ module kpf_tb;
     -> core_reset_event;
   end
 
-  // Mark every slot stale at a PCIe reset outside a core reset, or when the core leaves reset first
+  // Judge the held descriptors at a PCIe reset, then mark every slot stale outside a core reset, or when the core leaves reset first
   always @(negedge pcie_rst_n) begin
+    bench.judge_held(bench.cycle);
     bench.reset_log.push_back(bench.cycle);
     if (core_rst_n)
       bench.stale_begin(bench.cycle);
@@ -385,12 +402,21 @@ module kpf_tb;
     return count;
   endfunction
 
+  // Assert resets and note the time
+  task automatic assert_reset(input bit core, input bit pcie);
+    if (core) begin
+      core_reset_time = $realtime;
+      core_rst_n = 1'b0;
+    end
+    if (pcie) begin
+      pcie_reset_time = $realtime;
+      pcie_rst_n = 1'b0;
+    end
+  endtask
+
   // Hold a reset low for a time in ns
   task automatic pulse_reset(input bit core, input bit pcie, input real length);
-    if (core)
-      core_rst_n = 1'b0;
-    if (pcie)
-      pcie_rst_n = 1'b0;
+    assert_reset(core, pcie);
     #(length);
     core_rst_n = 1'b1;
     pcie_rst_n = 1'b1;
@@ -2190,8 +2216,7 @@ module kpf_tb;
     // Release a core reset inside a PCIe reset, which leaves every slot stale until rung
     bench.note("core reset released inside a PCIe reset, then a slot-5 send ahead of its record");
     #(0.3);
-    core_rst_n = 1'b0;
-    pcie_rst_n = 1'b0;
+    assert_reset(1'b1, 1'b1);
     #(20.0);
     core_rst_n = 1'b1;
     #(10.0);
@@ -2202,6 +2227,64 @@ module kpf_tb;
     put(bench.make_send(5, 1, bench.fresh_key(), '0, '0));
     drain(1000, "slot-5 send while the slot is stale");
     expect_released(5, held, 1'b1);
+  endtask
+
+  // Directed: a picked send held at the output across a PCIe reset, with a send behind it still missing its key
+  task automatic test_picked_at_reset();
+    logic [23:0] hits [3];
+    logic [23:0] key;
+    logic [15:0] picked[$];
+    logic [15:0] missing[$];
+    longint reset_at;
+    int slot;
+    int id;
+    bench.build_pools();
+    slot = 9;
+    configure('0, '0, 1'b0, 32'h1 << slot);
+    ring_ahead(32'h1 << slot);
+    wait_doorbells();
+
+    // Warm three keys on three banks
+    for (int b = 0; b < 3; b++)
+      hits[b] = bench.pool[b][1];
+    put(bench.make_send(slot, 3, hits[0], hits[1], hits[2]));
+    drain(1000, "send that warms the keys");
+
+    // Hold the output and let a send on warm keys reach it, then queue one whose read is held
+    bench.note($sformatf("slot-%0d send on warm keys waiting at the output, a send behind it with its read held", slot));
+    bench.dout_stall = 1'b1;
+    picked.push_back(bench.wqe_next[slot]);
+    put(bench.make_send(slot, 3, hits[2], hits[0], hits[1]));
+    wait_accepted(1000);
+    cycles(30);
+    key = bench.fresh_key();
+    hold_read(key);
+    missing.push_back(bench.wqe_next[slot]);
+    put(bench.make_send(slot, 1, key, '0, '0));
+    wait_accepted(1000);
+    cycles(30);
+    if (dout_valid !== 1'b1 || dout_data[12:8] != 5'(slot) || dout_data[31:16] != picked[0])
+      bench.fail($sformatf("slot-%0d WQE %h not waiting at the output before the PCIe reset", slot, picked[0]));
+
+    // Reset the PCIe side and keep dout_ready low for 100 cycles after the reset
+    bench.note("PCIe reset, then dout_ready low for 100 more cycles");
+    reset_at = bench.cycle;
+    pcie_reset();
+    cycles(100);
+    if (dout_valid !== 1'b1 || dout_data[31:16] != picked[0])
+      bench.fail($sformatf("slot-%0d WQE %h no longer at the output 100 cycles after the PCIe reset", slot, picked[0]));
+    bench.dout_stall = 1'b0;
+
+    // Release both, answer the held read and check the outcome
+    while (bench.in_flight > 0 && bench.cycle < reset_at + 400)
+      cycles(1);
+    answer_held();
+    drain(1000, "sends held across the PCIe reset");
+    id = find_descriptor(slot, picked[0]);
+    if (id >= 0 && bench.descs[id].released >= 0)
+      bench.note($sformatf("slot-%0d WQE %h left %0d cycles after the PCIe reset", slot, picked[0], bench.descs[id].released - reset_at));
+    expect_released(slot, picked, 1'b0);
+    expect_released(slot, missing, 1'b1);
   endtask
 
   // Background traffic that keeps din_valid high
@@ -2272,9 +2355,9 @@ module kpf_tb;
         default: begin
           bench.note($sformatf("core reset, then PCIe reset overlapping it, %0.3f ns each", length));
           recover(1'b1);
-          core_rst_n = 1'b0;
+          assert_reset(1'b1, 1'b0);
           #(7.3);
-          pcie_rst_n = 1'b0;
+          assert_reset(1'b0, 1'b1);
           #(length - 7.3);
           core_rst_n = 1'b1;
           #(7.3);
@@ -2351,8 +2434,7 @@ module kpf_tb;
     core_rst_n = 1'b1;
     pcie_rst_n = 1'b1;
     #(0.1);
-    core_rst_n = 1'b0;
-    pcie_rst_n = 1'b0;
+    assert_reset(1'b1, 1'b1);
     repeat (4) @(posedge core_clk);
     repeat (2) @(posedge pcie_clk);
     #(0.2);
@@ -2457,6 +2539,10 @@ module kpf_tb;
         "stale_judgement": begin
           bench.watchdog_cycles = bench.cycle + 20000;
           test_stale_judgement();
+        end
+        "picked_at_reset": begin
+          bench.watchdog_cycles = bench.cycle + 5000;
+          test_picked_at_reset();
         end
         default: bench.fail($sformatf("unknown test %s", bench.test_name));
       endcase

@@ -21,9 +21,6 @@ package kpf_tb_pkg;
   localparam int HOLD_SLOTS = 128;
   localparam int HIT_LATENCY = 10;
 
-  // Cycles a released descriptor may trail a reset that clears its doorbell
-  localparam int RESET_SLACK = 16;
-
   // Core cycles from a record's transfer on db_ to its slot table write
   localparam int RECORD_LATENCY = 4;
 
@@ -47,6 +44,7 @@ package kpf_tb_pkg;
     longint first_valid;
     bit enabled;
     bit may_disable;
+    bit ready_at_reset;
     bit dropped;
     logic [15:0] pd;
     logic [63:0] key_base;
@@ -198,6 +196,9 @@ package kpf_tb_pkg;
     // Stale periods of each slot, from a PCIe reset to its next record
     longint stale_start [SLOTS][$];
     longint stale_end [SLOTS][$];
+
+    // Edges of the responses taken, by kind and address
+    longint response_log [logic [64:0]][$];
 
     // Memory contents with their history
 
@@ -664,6 +665,7 @@ package kpf_tb_pkg;
       d.first_valid = -1;
       d.enabled = reg_enable[d.slot];
       d.may_disable = 1'b0;
+      d.ready_at_reset = 1'b0;
       d.dropped = 1'b0;
       d.pd = reg_pd[d.slot];
       d.key_base = reg_key_base;
@@ -744,13 +746,13 @@ package kpf_tb_pkg;
       return 1'b0;
     endfunction
 
-    // Slot had a doorbell that admits the WQE index
+    // Slot had a doorbell since the last reset that admits the WQE index
     function bit gate_open(input int slot, input logic [15:0] wqe, input longint at);
       longint cleared;
       logic [15:0] distance;
       cleared = -1;
       for (int i = reset_log.size() - 1; i >= 0; i--) begin
-        if (reset_log[i] <= at - RESET_SLACK) begin
+        if (reset_log[i] <= at) begin
           cleared = reset_log[i];
           break;
         end
@@ -765,6 +767,129 @@ package kpf_tb_pkg;
       return 1'b0;
     endfunction
 
+    // Log a response taken at the port
+    function void on_response(input read_t read, input longint at);
+      response_log[{read.kind, read.address}].push_back(at);
+    endfunction
+
+    // First response to an address between two edges
+    function longint first_answer(input bit kind, input logic [63:0] address, input longint first, input longint last);
+      longint answers[$];
+      if (response_log.exists({kind, address}))
+        answers = response_log[{kind, address}];
+      foreach (answers[i])
+        if (answers[i] >= first)
+          return answers[i] <= last ? answers[i] : -1;
+      return -1;
+    endfunction
+
+    // Edge by which every key can have its context
+    // A key counts from the first response to a read that can serve it, because
+    // neither the cache nor the latency after a response shows at the ports.
+    // The result is -1 when some key has no such response by the given edge.
+    function longint keys_arrived(input desc_t d, input longint at);
+      longint lo;
+      longint latest;
+      longint earliest;
+      longint answer;
+      longint times[$];
+      change_t changes[$];
+      logic [63:0] entry_address;
+      logic [63:0] address;
+      latest = d.accepted;
+      if (d.inv)
+        return latest;
+      for (int n = 0; n < d.count; n++) begin
+        lo = longint'(d.lo[n]);
+        entry_address = pte_address(d.page_base, d.keys[n]);
+
+        // List the context addresses that translations since the lower bound give
+        times.delete();
+        times.push_back(lo);
+        if (d.translate && mem_log.exists(entry_address)) begin
+          changes = mem_log[entry_address];
+          foreach (changes[i])
+            if (changes[i].cycle >= lo && changes[i].cycle < at)
+              times.push_back(changes[i].cycle + 1);
+        end
+
+        // Take only reads after the LOCAL_INV of the slot that fences the key
+        if (d.fence[n] != '1) begin
+          if (descs[d.fence[n]].released < 0 || descs[d.fence[n]].released >= at)
+            return -1;
+          if (descs[d.fence[n]].released + 1 > lo)
+            lo = descs[d.fence[n]].released + 1;
+        end
+
+        // Find the first context read answered, or a page-table read that leaves no context to read
+        earliest = -1;
+        foreach (times[t]) begin
+          address = key_address(d.translate, d.key_base, d.page_base, d.keys[n], times[t]);
+          if (address == '1)
+            answer = first_answer(1'b1, entry_address, lo, at);
+          else
+            answer = first_answer(1'b0, address, lo, at);
+          if (answer >= 0 && (earliest < 0 || answer < earliest))
+            earliest = answer;
+        end
+        if (earliest < 0)
+          return -1;
+        if (earliest > latest)
+          latest = earliest;
+      end
+      return latest;
+    endfunction
+
+    // Producer index admitted the WQE between two edges
+    // A record counts from its transfer until four cycles after the next record,
+    // because the slot table can hold either of them in that time.
+    function bit admitted_between(input int slot, input logic [15:0] wqe, input longint first, input longint last);
+      longint cleared;
+      longint expiry;
+      logic [15:0] distance;
+      cleared = -1;
+      foreach (reset_log[i])
+        if (reset_log[i] <= last)
+          cleared = reset_log[i];
+      expiry = last;
+      for (int i = db_log_cycle[slot].size() - 1; i >= 0; i--) begin
+        if (db_log_cycle[slot][i] <= cleared)
+          break;
+        if (db_log_cycle[slot][i] > last)
+          continue;
+        distance = db_log_pi[slot][i] - wqe;
+        if (distance != 16'd0 && distance < 16'h8000 && expiry >= first)
+          return 1'b1;
+        expiry = db_log_cycle[slot][i] + RECORD_LATENCY;
+        if (expiry > last)
+          expiry = last;
+      end
+      return 1'b0;
+    endfunction
+
+    // Mark held descriptors that can be picked
+    // Call this at a PCIe reset before the reset is logged. Records and responses
+    // up to the reset count, although a late record may never reach the slot table.
+    // Picks keep slot order, so marking stops at the first enabled descriptor that
+    // was never ready, and a mark stays over later resets while the descriptor waits.
+    function void judge_held(input longint at);
+      int id;
+      longint arrived;
+      bit ready;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int i = 0; i < pending[s].size(); i++) begin
+          id = pending[s][i];
+          if (!descs[id].enabled || descs[id].ready_at_reset)
+            continue;
+          arrived = keys_arrived(descs[id], at);
+          ready = arrived >= 0 && admitted_between(s, descs[id].wqe, arrived, at);
+          if (ready)
+            descs[id].ready_at_reset = 1'b1;
+          else if (!descs[id].may_disable)
+            break;
+        end
+      end
+    endfunction
 
     // Contexts that memory held for a key between the lower bound and the release
     function context_list_t candidates(input desc_t d, input logic [23:0] key, input longint lo,
@@ -825,6 +950,11 @@ package kpf_tb_pkg;
         if (d.enabled && !d.may_disable && !stale_between(d.slot, d.accepted, at))
           fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled and not stale from its acceptance at cycle %0d",
                          d.slot, d.wqe, d.accepted));
+
+        // Drop the marks behind a stale release, which shows that none of them was picked
+        if (d.enabled && !d.may_disable)
+          foreach (pending[d.slot][i])
+            descs[pending[d.slot][i]].ready_at_reset = 1'b0;
         if (sidecar != 128'h1 << 120)
           fail($sformatf("slot %0d WQE %h: release with S[120] and sidecar %h", d.slot, d.wqe, sidecar));
         return;
@@ -833,8 +963,9 @@ package kpf_tb_pkg;
         fail($sformatf("slot %0d WQE %h accepted for a disabled slot but released without S[120]", d.slot, d.wqe));
         return;
       end
-      if (!gate_open(d.slot, d.wqe, at))
-        fail($sformatf("slot %0d WQE %h released without a doorbell that admits it since the last reset", d.slot, d.wqe));
+      if (!gate_open(d.slot, d.wqe, at) && !d.ready_at_reset)
+        fail($sformatf("slot %0d WQE %h released without S[120], but no record since the last reset admits it and it was not ready for release at a PCIe reset",
+                       d.slot, d.wqe));
       if (sidecar[127:120] != 8'h00)
         fail($sformatf("slot %0d WQE %h: sidecar bits [127:120] %h", d.slot, d.wqe, sidecar[127:120]));
       if (d.inv) begin
@@ -962,6 +1093,7 @@ package kpf_tb_pkg;
       global_write_seen = 1'b0;
       reset_lo = cycle;
       reads.delete();
+      response_log.delete();
       rsp_busy = 1'b0;
       dout_hold = 1'b0;
       req_hold = 1'b0;

@@ -229,10 +229,15 @@ it):
   after the reset's assertion, since at an edge that coincides with it the
   sampled value depends on the simulator's order of events.
   `+test=resets` with seeds 9 to 30, which are not among the bench's runs,
-  pass on the RTL of 179d2c8. The bench allows
-  a descriptor that was picked before a PCIe reset to leave normally only
-  within 16 cycles of the reset, so one held longer by `dout_ready` would be
-  flagged wrongly; no run does this. The bench catches a stale judgement after one
+  pass on the RTL of 179d2c8. A descriptor that the bench's
+  model finds ready for release at a PCIe reset may leave normally or with
+  `S[120]` set at any later time, as the interface allows
+  (`picked_at_reset` holds one at the output for 100 cycles after the
+  reset). Two checks are looser than the interface: a normal release
+  needs only some record since the last reset that admits it, even one that
+  a later record moved back, and a descriptor accepted up to four cycles
+  after its slot's record may leave with `S[120]` set although the
+  interface promises a normal release there. The bench catches a stale judgement after one
   quiet cycle or none, but passes with two in place of three, because in
   simulation a synchronizer never takes the extra cycle that a metastable
   first stage can take. A probe outside the bench swept a record 0 to
