@@ -163,6 +163,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
 	ECO_MODE=shift $(RUN_OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
 	ECO_MODE=design $(RUN_OPENROAD) -log $(LOGS)/5_eco_design.log flow/eco.tcl
 	ECO_MODE=func $(RUN_OPENROAD) -log $(LOGS)/5_eco_func.log flow/eco.tcl
+	ECO_MODE=route $(RUN_OPENROAD) -log $(LOGS)/5_eco_route.log flow/eco.tcl
 
 # Threshold swaps on the routed database, which need no routing
 VT_SETUP_MARGIN ?= 5
@@ -197,6 +198,7 @@ $$(FLOW_DIR)/5_eco$(1).odb: $$(FLOW_DIR)/eco$(1).sha
 	  $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_design.log flow/eco.tcl
 	ECO_ROUND=$(1) ECO_MODE=func ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \
 	  $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_func.log flow/eco.tcl
+	ECO_ROUND=$(1) ECO_MODE=route $$(RUN_OPENROAD) -log $$(LOGS)/5_eco$(1)_route.log flow/eco.tcl
 
 $$(FLOW_DIR)/eco$(1)_vt.sha: $$(FLOW_DIR)/5_eco$(1).odb FORCE
 	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco_vt.tcl flow/checks.tcl $$(FUNC_SDC) -- threads=$$(NUM_CORES) setup_margin=$$(VT_SETUP_MARGIN)

@@ -10,7 +10,10 @@ file mkdir $build/reports
 # slew and capacitance in a session of its own, since a second SDC read into
 # one session adds to the first and hid -84.6 ps of shift hold on an earlier
 # tree stage (r13). The func pass last repairs setup and hold on wires
-# extracted again, and routes the nets that any pass changed.
+# extracted again, and routes the nets that any pass changed globally. The
+# route pass then routes them in detail in a session of its own: in the func
+# pass's session, with three corners of extracted wires loaded, the router
+# of r43's first round grew to 48 GB and was stopped by the kernel.
 #
 # Hold is repaired in the pass after the slew repair, on wires extracted
 # again. In one session with it on r40, hold repair missed three din_data
@@ -42,11 +45,74 @@ if {$mode eq "shift"} {
   set output $build/${tag}_design.odb
 } elseif {$mode eq "func"} {
   set input $build/${tag}_design.odb
+  set output $build/${tag}_func.odb
+} elseif {$mode eq "route"} {
+  set input $build/${tag}_func.odb
   set output $build/$tag.odb
 } else {
-  error "eco: ECO_MODE must be shift, design or func, not $mode"
+  error "eco: ECO_MODE must be shift, design, func or route, not $mode"
 }
 set nets_file $build/${tag}_${mode}_nets.txt
+
+# Route the changed nets in detail after the func pass
+# ECO_REROUTE=changed (the default) routes the nets that the passes left
+# unrouted and keeps every other wire, as the last hold pass does. The route
+# of every signal net along its guides (ECO_REROUTE=all) took 92 to 113
+# minutes a round on r39 to r41 and moved the wires of every net, so that
+# each round's reroute opened new setup, hold and transition misses for the
+# next round to mend. On r36e the detailed router did not keep the wires of
+# a partly routed layout: with the guides of the routed nets cleared or not,
+# it reported 3.7 million violations at 30 % of its first pass and was
+# stopped at 45 GB. Since r42 the last hold pass has routed its changed nets
+# with every other wire kept, in 29 minutes and with no violation, after the
+# global router's incremental mode had given them guides.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {changed all}} {
+  error "eco: ECO_REROUTE must be changed or all, not $reroute"
+}
+if {$mode eq "route"} {
+  read_db $input
+  set block [ord::get_db_block]
+
+  # Check that every unrouted signal net has guides
+  set unrouted 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] unrouted nets without guides, first [lrange $unguided 0 4]"
+  }
+  puts "eco: round $round, $unrouted unrouted nets, each with guides"
+
+  # With ECO_REROUTE=all, unroute every signal net
+  if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  detailed_route \
+    -output_drc $build/reports/${tag}_drc.rpt \
+    -verbose 1
+  puts "eco: round $round routed ($reroute nets)"
+  check_placement -verbose
+  write_db $output
+  exit
+}
 
 read_db $input
 set block [ord::get_db_block]
@@ -354,51 +420,15 @@ dict for {name net} $touched {
 }
 puts "eco: round $round, $mode pass, $added cells added, $resized resized, $flavoured swapped in threshold, [dict size $touched] nets unrouted"
 
-# Route the changed nets after the func pass
+# Route the changed nets globally after the func pass
 # Only the unrouted nets get new guides, and every other net keeps the
 # guides of the routing stage, the trunks' among them. Until r36 the whole
 # layout was routed globally again, which took about 2.5 hours with the
 # trunk planning and undid most of the slew repair (3,977 pins over the
 # limit after the reroute of r32e against 2,443 nets repaired before it).
-#
-# ECO_REROUTE=changed (the default) routes the changed nets only and keeps
-# every other wire, as the last hold pass does. The route of every signal
-# net along its guides (ECO_REROUTE=all) took 92 to 113 minutes a round on
-# r39 to r41 and moved the wires of every net, so that each round's reroute
-# opened new setup, hold and transition misses for the next round to mend.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
-if {$reroute ni {changed all}} {
-  error "eco: ECO_REROUTE must be changed or all, not $reroute"
-}
 if {$mode eq "func"} {
   global_route -end_incremental \
     -congestion_report_file $build/reports/${tag}_congestion.rpt
-
-  # With ECO_REROUTE=all, route every signal net again along its guides
-  # The routing stage saves its guides with the layout, so every net is
-  # routed again inside the guides it had, and the changed nets inside the
-  # guides just made. On r36e the detailed router did not keep the wires
-  # of a partly routed layout: with the guides of the routed nets cleared
-  # or not, it reported 3.7 million violations at 30 % of its first pass
-  # and was stopped at 45 GB. Since r42 the last hold pass has routed its
-  # changed nets with every other wire kept, in 29 minutes and with no
-  # violation, after the global router's incremental mode had given them
-  # guides, which is what ECO_REROUTE=changed does here.
-  if {$reroute eq "all"} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  detailed_route \
-    -output_drc $build/reports/${tag}_drc.rpt \
-    -verbose 1
-  puts "eco: round $round routed ($reroute nets)"
 }
 check_placement -verbose
 write_db $output
