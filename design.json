@@ -73,7 +73,7 @@
       "+test=review_fence,review_slots,fence_entries,idle_write",
       "+test=replacement,pick_insert,held_invalidate,flush_held_invalidate",
       "+test=doorbell,disable_behind_window,disable_behind_hold,disable_behind_fence,disable_behind_idle,stale_judgement +seed=2",
-      "+test=config +seed=4",
+      "+test=config,doorbell_moved_back +seed=4",
       "+test=resets +seed=1",
       "+test=resets,picked_at_reset +seed=2",
       "+test=backpressure +seed=11",

@@ -150,7 +150,7 @@ module kpf_tb;
       if (din_valid && din_ready === 1'b1) begin
         din_taken = 1'b1;
         din_transfer_time = $realtime;
-        bench.on_accept(din_data, bench.cycle);
+        bench.on_accept(din_data, bench.cycle, din_transfer_time);
       end
     end
 
@@ -241,6 +241,7 @@ module kpf_tb;
       slot = int'(db_data[4:0]);
       bench.db_log_cycle[slot].push_back(bench.cycle);
       bench.db_log_pi[slot].push_back(db_data[31:16]);
+      bench.db_log_time[slot].push_back($realtime);
       bench.stale_record(slot, bench.cycle);
       db_transfer_time = $realtime;
       -> db_transfer_event;
@@ -259,6 +260,7 @@ module kpf_tb;
   // Resets take effect at assertion
   always @(negedge core_rst_n) begin
     bench.reset_log.push_back(bench.cycle);
+    bench.reset_times.push_back($realtime);
     bench.core_reset_model();
     bench.stale_clear(bench.cycle);
     fch_rsp_valid = 1'b0;
@@ -269,6 +271,7 @@ module kpf_tb;
   always @(negedge pcie_rst_n) begin
     bench.judge_held(bench.cycle);
     bench.reset_log.push_back(bench.cycle);
+    bench.reset_times.push_back($realtime);
     if (core_rst_n)
       bench.stale_begin(bench.cycle);
   end
@@ -341,7 +344,7 @@ module kpf_tb;
         bench.note($sformatf("  slot %0d holds %0d, head WQE %h opcode %h accepted at %0d, enabled %0d, doorbell %0d",
                        s, bench.pending[s].size(), bench.descs[bench.pending[s][0]].wqe, bench.descs[bench.pending[s][0]].data[7:0],
                        bench.descs[bench.pending[s][0]].accepted, bench.descs[bench.pending[s][0]].enabled,
-                       bench.gate_open(s, bench.descs[bench.pending[s][0]].wqe, bench.cycle)));
+                       bench.admitted_between(s, bench.descs[bench.pending[s][0]].wqe, bench.cycle, bench.cycle)));
       if (bench.pending[s].size() > 0)
         bench.note($sformatf("  its %0d key(s): %h %h %h", bench.descs[bench.pending[s][0]].count, bench.descs[bench.pending[s][0]].keys[0],
                        bench.descs[bench.pending[s][0]].keys[1], bench.descs[bench.pending[s][0]].keys[2]));
@@ -2287,6 +2290,80 @@ module kpf_tb;
     expect_released(slot, missing, 1'b1);
   endtask
 
+  // Directed: records that move a slot's producer index back
+  // The test makes no count of its own. The scoreboard judges every release
+  // against the producer index in force, so an early one fails there.
+  task automatic test_doorbell_moved_back();
+    logic [23:0] hits [3];
+    logic [15:0] back [3];
+    logic [15:0] wqes [SLOTS][$];
+    logic [23:0] key;
+    int slot;
+    int errors_before;
+    configure('0, '0, 1'b0, 32'h0000_0F00);
+    put(bench.make_flush());
+    bench.build_pools();
+    ring_ahead(32'h0000_0F00);
+    wait_doorbells();
+
+    // Warm three keys on three banks
+    for (int b = 0; b < 3; b++)
+      hits[b] = bench.pool[b][3];
+    put(bench.make_send(8, 3, hits[0], hits[1], hits[2]));
+    drain(1000, "send that warms the keys");
+    errors_before = bench.errors;
+
+    // Ring one past the next WQE index, then replace that with a record at it, one behind it and 32768 from it
+    bench.note("slots 8 to 10 rung one past their next WQE index, then at it, one behind it and 32768 from it");
+    back[0] = 16'h0000;
+    back[1] = 16'hFFFF;
+    back[2] = 16'h8000;
+    for (int i = 0; i < 3; i++) begin
+      slot = 8 + i;
+      ring(slot, bench.wqe_next[slot] + 16'd1);
+      ring(slot, bench.wqe_next[slot] + back[i]);
+    end
+    wait_doorbells();
+    cycles(10);
+    for (int i = 0; i < 3; i++) begin
+      slot = 8 + i;
+      wqes[slot].push_back(bench.wqe_next[slot]);
+      put(bench.make_send(slot, 2, hits[i], hits[(i + 1) % 3], '0));
+    end
+    wait_accepted(500);
+    cycles(100);
+    bench.note($sformatf("%0d of 3 sends held behind the moved-back producer indices, ringing again", bench.in_flight));
+    for (int i = 0; i < 3; i++)
+      ring(8 + i, bench.wqe_next[8 + i]);
+    drain(1000, "sends behind a moved-back producer index");
+
+    // Admit a send whose read is held, move the producer index back, then answer the read
+    slot = 11;
+    bench.note($sformatf("slot-%0d send admitted while its read is held, producer index moved back before the read returns", slot));
+    ring(slot, bench.wqe_next[slot] + 16'd4);
+    wait_doorbells();
+    key = bench.fresh_key();
+    hold_read(key);
+    wqes[slot].push_back(bench.wqe_next[slot]);
+    put(bench.make_send(slot, 1, key, '0, '0));
+    wait_accepted(500);
+    cycles(20);
+    ring(slot, bench.wqe_next[slot] - 16'd3);
+    wait_doorbells();
+    cycles(20);
+    answer_held();
+    cycles(100);
+    bench.note($sformatf("read answered, %0d send(s) held, ringing again", bench.in_flight));
+    ring(slot, bench.wqe_next[slot]);
+    drain(1000, "send whose read returned after the producer index moved back");
+
+    // Check that every send left normally and in order
+    for (int s = 8; s < 12; s++)
+      expect_released(s, wqes[s], 1'b0, 1'b1);
+    if (bench.errors == errors_before)
+      bench.note("every send left normally, none ahead of a producer index that admits it");
+  endtask
+
   // Background traffic that keeps din_valid high
   bit traffic_on = 1'b0;
   logic [31:0] traffic_mask = '0;
@@ -2543,6 +2620,10 @@ module kpf_tb;
         "picked_at_reset": begin
           bench.watchdog_cycles = bench.cycle + 5000;
           test_picked_at_reset();
+        end
+        "doorbell_moved_back": begin
+          bench.watchdog_cycles = bench.cycle + 5000;
+          test_doorbell_moved_back();
         end
         default: bench.fail($sformatf("unknown test %s", bench.test_name));
       endcase

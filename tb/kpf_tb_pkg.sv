@@ -39,6 +39,7 @@ package kpf_tb_pkg;
     logic [2:0][63:0] lo;
     logic [2:0][31:0] fence;
     longint accepted;
+    real accepted_time;
     longint released;
     logic [127:0] sidecar;
     longint first_valid;
@@ -187,10 +188,12 @@ package kpf_tb_pkg;
     longint reset_lo = 0;
     longint flush_lo = 0;
     longint reset_log[$];
+    real reset_times[$];
     bit active [int];
 
     // Doorbell records seen at the port
     longint db_log_cycle [SLOTS][$];
+    real db_log_time [SLOTS][$];
     logic [15:0] db_log_pi [SLOTS][$];
 
     // Stale periods of each slot, from a PCIe reset to its next record
@@ -619,7 +622,7 @@ package kpf_tb_pkg;
       end
     endfunction
 
-    function void on_accept(input packet_t packet, input longint at);
+    function void on_accept(input packet_t packet, input longint at, input real at_time);
       desc_t d;
       int id;
       logic [7:0] opcode;
@@ -660,6 +663,7 @@ package kpf_tb_pkg;
       d.inv_key = packet[95:72];
       d.count = int'(packet[33:32]);
       d.accepted = at;
+      d.accepted_time = at_time;
       d.released = -1;
       d.sidecar = '0;
       d.first_valid = -1;
@@ -746,25 +750,22 @@ package kpf_tb_pkg;
       return 1'b0;
     endfunction
 
-    // Slot had a doorbell since the last reset that admits the WQE index
-    function bit gate_open(input int slot, input logic [15:0] wqe, input longint at);
-      longint cleared;
-      logic [15:0] distance;
-      cleared = -1;
-      for (int i = reset_log.size() - 1; i >= 0; i--) begin
-        if (reset_log[i] <= at) begin
-          cleared = reset_log[i];
+    // First record of a slot since the last reset, up to one core cycle after a transfer on din
+    // Times are in ns, because the record and the descriptor cross on different clocks.
+    // A record exactly one period late counts, and 0.5 ps covers the rounding of the
+    // two edge times. The result is -1.0 when there is no such record.
+    function real record_in_time(input int slot, input real accepted_time);
+      real cleared;
+      real found;
+      cleared = reset_times.size() > 0 ? reset_times[reset_times.size() - 1] : -1.0;
+      found = -1.0;
+      for (int i = db_log_time[slot].size() - 1; i >= 0; i--) begin
+        if (db_log_time[slot][i] <= cleared)
           break;
-        end
+        if (db_log_time[slot][i] <= accepted_time + core_period + 0.0005)
+          found = db_log_time[slot][i];
       end
-      for (int i = db_log_cycle[slot].size() - 1; i >= 0; i--) begin
-        if (db_log_cycle[slot][i] <= cleared)
-          break;
-        distance = db_log_pi[slot][i] - wqe;
-        if (db_log_cycle[slot][i] <= at && distance != 16'd0 && distance < 16'h8000)
-          return 1'b1;
-      end
-      return 1'b0;
+      return found;
     endfunction
 
     // Log a response taken at the port
@@ -942,14 +943,20 @@ package kpf_tb_pkg;
       bit found;
       bit match;
       logic [127:0] sge;
+      real record_time;
+      longint arrived;
       d = descs[id];
 
       // Released for a disabled or stale slot
       if (sidecar[120]) begin
         total_disabled++;
+        record_time = record_in_time(d.slot, d.accepted_time);
         if (d.enabled && !d.may_disable && !stale_between(d.slot, d.accepted, at))
           fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled and not stale from its acceptance at cycle %0d",
                          d.slot, d.wqe, d.accepted));
+        else if (d.enabled && !d.may_disable && record_time >= 0.0)
+          fail($sformatf("slot %0d WQE %h released with S[120] although its slot's record was transferred on db at %0.3f ns, %0.3f ns after the descriptor on din at %0.3f ns (cycle %0d)",
+                         d.slot, d.wqe, record_time, record_time - d.accepted_time, d.accepted_time, d.accepted));
 
         // Drop the marks behind a stale release, which shows that none of them was picked
         if (d.enabled && !d.may_disable)
@@ -963,9 +970,16 @@ package kpf_tb_pkg;
         fail($sformatf("slot %0d WQE %h accepted for a disabled slot but released without S[120]", d.slot, d.wqe));
         return;
       end
-      if (!gate_open(d.slot, d.wqe, at) && !d.ready_at_reset)
-        fail($sformatf("slot %0d WQE %h released without S[120], but no record since the last reset admits it and it was not ready for release at a PCIe reset",
-                       d.slot, d.wqe));
+
+      // Check that the producer index in force admitted the descriptor once it had its keys
+      // A record counts only until the next one replaces it, so a record moved back closes
+      // the gate. Without a response for every key, the acceptance alone bounds the check.
+      arrived = keys_arrived(d, at);
+      if (arrived < d.accepted)
+        arrived = d.accepted;
+      if (!admitted_between(d.slot, d.wqe, arrived, at) && !d.ready_at_reset)
+        fail($sformatf("slot %0d WQE %h released without S[120], but no producer index of its slot admitted it between cycle %0d and the release, and it was not ready for release at a PCIe reset",
+                       d.slot, d.wqe, arrived));
       if (sidecar[127:120] != 8'h00)
         fail($sformatf("slot %0d WQE %h: sidecar bits [127:120] %h", d.slot, d.wqe, sidecar[127:120]));
       if (d.inv) begin

@@ -233,11 +233,12 @@ it):
   model finds ready for release at a PCIe reset may leave normally or with
   `S[120]` set at any later time, as the interface allows
   (`picked_at_reset` holds one at the output for 100 cycles after the
-  reset). Two checks are looser than the interface: a normal release
-  needs only some record since the last reset that admits it, even one that
-  a later record moved back, and a descriptor accepted up to four cycles
-  after its slot's record may leave with `S[120]` set although the
-  interface promises a normal release there. The bench catches a stale judgement after one
+  reset). A release with `S[120]` fails
+  when the slot's record was transferred on `db_` before, or at most one
+  `core_clk` period after, the descriptor's transfer on `din_`, and a
+  normal release needs a producer index in force that admits the
+  descriptor once it has its keys, so a record moved back closes the gate
+  (`doorbell_moved_back`). The bench catches a stale judgement after one
   quiet cycle or none, but passes with two in place of three, because in
   simulation a synchronizer never takes the extra cycle that a metastable
   first stage can take. A probe outside the bench swept a record 0 to
