@@ -104,8 +104,8 @@ sign-off run (`runs/signoff.csv`).
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r41 and r39; 126.2 mW on r10) | sign-off command's `power` on r41 and r39 |
 | SLVT share | at most 35 % | 7.59 % of 214,756 cells, no flop or clock buffer off LVT | `make check-layout` on r41 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of 179d2c8 with the bench of 9441ea0 |
-| Coverage (lines / branches) | 90 % / 90 % | 100 % (878 of 878) / 100 % (357 of 357) | sign-off command's `coverage` in `make bench` (CI), RTL of 179d2c8 with the bench of 9441ea0 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of 179d2c8 with the bench of 8189cdb |
+| Coverage (lines / branches) | 90 % / 90 % | 100 % (878 of 878) / 100 % (357 of 357) | sign-off command's `coverage` in `make bench` (CI), RTL of 179d2c8 with the bench of 8189cdb |
 | Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r41 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r41 (not signed off), LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views` on r41, runs/r41_third_eco_round.rst |
 | CI time | about 20 minutes | a clean-clone run of `.ci/run` of commit 9441ea0 with an empty HOME passed all 15 steps in 1,609 s (27 minutes) beside a layout run (global placement 816 s, early sign-off run 773 s, testbench with coverage 44 s, mutants 277 s); 23 minutes (1,387 s) for the landing of 479ae3d | `.ci/run` |
