@@ -10,10 +10,12 @@ file mkdir $build/reports
 # slew and capacitance in a session of its own, since a second SDC read into
 # one session adds to the first and hid -84.6 ps of shift hold on an earlier
 # tree stage (r13). The func pass last repairs setup and hold on wires
-# extracted again, and routes the nets that any pass changed globally. The
-# route pass then routes them in detail in a session of its own: in the func
-# pass's session, with three corners of extracted wires loaded, the router
-# of r43's first round grew to 48 GB and was stopped by the kernel.
+# extracted again. The route pass then routes the nets that any pass
+# changed, in a session of its own without timing data: in the func pass's
+# session, with three corners of extracted wires loaded, the router of r43's
+# first round grew to 48 GB and was stopped by the kernel. The global
+# router's incremental mode keeps its guides in memory and writes none to
+# the database, so both routers run in that one session.
 #
 # Hold is repaired in the pass after the slew repair, on wires extracted
 # again. In one session with it on r40, hold repair missed three din_data
@@ -74,24 +76,59 @@ if {$mode eq "route"} {
   read_db $input
   set block [ord::get_db_block]
 
-  # Check that every unrouted signal net has guides
-  set unrouted 0
-  set unguided {}
+  # Read the nets that the three passes changed
+  set touched [dict create]
+  foreach pass {shift design func} {
+    set nets [open $build/${tag}_${pass}_nets.txt]
+    foreach name [split [string trim [read $nets]] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the $pass pass is not in the database"
+      }
+      dict set touched $name $net
+    }
+    close $nets
+  }
+
+  # Check that every unrouted signal net is among them
+  set unlisted {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    if {[$net getWire] eq "NULL"} {
-      incr unrouted
-      if {![llength [$net getGuides]]} {
-        lappend unguided [$net getName]
-      }
+    if {[$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+      lappend unlisted [$net getName]
     }
   }
-  if {[llength $unguided]} {
-    error "eco: [llength $unguided] unrouted nets without guides, first [lrange $unguided 0 4]"
+  if {[llength $unlisted]} {
+    error "eco: [llength $unlisted] unrouted nets that no pass lists, first [lrange $unlisted 0 4]"
   }
-  puts "eco: round $round, $unrouted unrouted nets, each with guides"
+
+  # Route the changed nets globally
+  # Its incremental mode routes the nets whose pins change while it is open,
+  # and reconnecting a pin is such a change. Only these nets get new guides,
+  # and every other net keeps the guides of the routing stage, the trunks'
+  # among them. Until r36 the whole layout was routed globally again, which
+  # took about 2.5 hours with the trunk planning and undid most of the slew
+  # repair (3,977 pins over the limit after the reroute of r32e against
+  # 2,443 nets repaired before it).
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental \
+    -congestion_report_file $build/reports/${tag}_congestion.rpt
+  puts "eco: round $round, [dict size $touched] nets routed globally"
 
   # With ECO_REROUTE=all, unroute every signal net
   if {$reroute eq "all"} {
@@ -375,43 +412,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$mode ne "func"} {
-  set nets [open $nets_file w]
-  puts $nets [join [lsort [dict keys $touched]] "\n"]
-  close $nets
-}
+set nets [open $nets_file w]
+puts $nets [join [lsort [dict keys $touched]] "\n"]
+close $nets
 
-# Mark the changed nets of every pass for the global router
-# Its incremental mode routes the nets whose pins change while it is open,
-# and reconnecting a pin is such a change. The mode is opened only after
-# the repairs, since the resizer then stops on mixed parasitics (EST-0104)
-# with the extracted wires of the other nets.
-if {$mode eq "func"} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
-  foreach pass {shift design} {
-    set nets [open $build/${tag}_${pass}_nets.txt]
-    foreach name [split [string trim [read $nets]] "\n"] {
-      if {$name eq ""} {
-        continue
-      }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: net $name of the $pass pass is not in the database"
-      }
-      dict set touched $name $net
-    }
-    close $nets
-  }
-  dict for {name net} $touched {
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -420,15 +424,5 @@ dict for {name net} $touched {
 }
 puts "eco: round $round, $mode pass, $added cells added, $resized resized, $flavoured swapped in threshold, [dict size $touched] nets unrouted"
 
-# Route the changed nets globally after the func pass
-# Only the unrouted nets get new guides, and every other net keeps the
-# guides of the routing stage, the trunks' among them. Until r36 the whole
-# layout was routed globally again, which took about 2.5 hours with the
-# trunk planning and undid most of the slew repair (3,977 pins over the
-# limit after the reroute of r32e against 2,443 nets repaired before it).
-if {$mode eq "func"} {
-  global_route -end_incremental \
-    -congestion_report_file $build/reports/${tag}_congestion.rpt
-}
 check_placement -verbose
 write_db $output
