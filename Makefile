@@ -177,10 +177,11 @@ $(FLOW_DIR)/5_eco_vt.odb: $(FLOW_DIR)/eco_vt.sha
 	VT_STAGE=swap $(RUN_OPENROAD) -log $(LOGS)/5_eco_vt.log flow/eco_vt.tcl
 
 # Later rounds of the engineering change and their threshold swaps
-# Each mends what the previous round's reroute left (transition and hold
+# Each mends what the previous round's route left (transition and hold
 # misses, clock pins over the clock transition limit) and routes again.
-# ECO_ROUNDS=1 or 2 takes that round's layout to the final stage.
-ECO_ROUNDS ?= 3
+# ECO_ROUNDS=2 or 3 takes that round's layout to the final stage. One round
+# serves since the rounds route only the nets they change.
+ECO_ROUNDS ?= 1
 ECO2_DESIGN_MARGIN ?= 20
 ECO2_HOLD_MARGIN ?= 10
 ECO3_DESIGN_MARGIN ?= 20

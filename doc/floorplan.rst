@@ -385,10 +385,11 @@ count (``NUM_CORES``, 8 by default).
        (with extracted wires in ``func``: the drivers of clock pins over
        40 ps sized up, long routed nets buffered halfway along their route,
        then slew and capacitance repair, changed nets unrouted), then
-       ``5_eco.odb`` (setup and hold repair on wires extracted again, a
-       global route of the nets that any pass changed and a detailed route
-       of those nets with every other wire kept, or of every signal net
-       along its guides with ``ECO_REROUTE=all``)
+       ``5_eco_func.odb`` (setup and hold repair on wires extracted again,
+       changed nets unrouted), then in a session without timing data
+       ``5_eco.odb`` (a global route of the nets that any pass changed and
+       a detailed route of those nets with every other wire kept, or of
+       every signal net along its guides with ``ECO_REROUTE=all``)
      - a placement violation
    * - ``eco-vt``
      - ``5_eco.spef``, then ``5_eco_vt.odb`` (data cells on paths within
@@ -408,8 +409,8 @@ count (``NUM_CORES``, 8 by default).
      - a transition report that cannot be read
    * - ``eco-hold``
      - ``5_eco_hold.odb``, hold repair with a 6 ps margin on the last
-       round's swapped layout (``5_eco3_vt.odb``, or the first or second
-       round's with ``ECO_ROUNDS=1`` or ``2``) and its extracted wires, with
+       round's swapped layout (``5_eco_vt.odb``, or the second or third
+       round's with ``ECO_ROUNDS=2`` or ``3``) and its extracted wires, with
        only the new buffers' nets routed
      - a placement violation
    * - ``final``

@@ -4,7 +4,7 @@ source flow/checks.tcl
 file mkdir $build/reports
 
 # Read the last round's layout with its extracted wires
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set tag [expr {$rounds == 1 ? "5_eco" : "5_eco$rounds"}]
 read_db $build/${tag}_vt.odb
 set block [ord::get_db_block]
