@@ -153,7 +153,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 # Engineering change on the routed database
 ECO_SETUP_MOVES ?= 100
 ECO_REPAIR_DESIGN ?= 1
-ECO_REROUTE ?= changed
+ECO_REROUTE ?= all
 export ECO_SETUP_MOVES ECO_REPAIR_DESIGN ECO_REROUTE
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
@@ -179,8 +179,7 @@ $(FLOW_DIR)/5_eco_vt.odb: $(FLOW_DIR)/eco_vt.sha
 # Later rounds of the engineering change and their threshold swaps
 # Each mends what the previous round's route left (transition and hold
 # misses, clock pins over the clock transition limit) and routes again.
-# ECO_ROUNDS=2 or 3 takes that round's layout to the final stage. One round
-# serves since the rounds route only the nets they change.
+# ECO_ROUNDS=2 or 3 takes that round's layout to the final stage.
 ECO_ROUNDS ?= 1
 ECO2_DESIGN_MARGIN ?= 20
 ECO2_HOLD_MARGIN ?= 10

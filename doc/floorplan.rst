@@ -388,8 +388,8 @@ count (``NUM_CORES``, 8 by default).
        ``5_eco_func.odb`` (setup and hold repair on wires extracted again,
        changed nets unrouted), then in a session without timing data
        ``5_eco.odb`` (a global route of the nets that any pass changed and
-       a detailed route of those nets with every other wire kept, or of
-       every signal net along its guides with ``ECO_REROUTE=all``)
+       a detailed route of every signal net along its guides, or of the
+       changed nets alone with ``ECO_REROUTE=changed``)
      - a placement violation
    * - ``eco-vt``
      - ``5_eco.spef``, then ``5_eco_vt.odb`` (data cells on paths within

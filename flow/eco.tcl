@@ -56,19 +56,16 @@ if {$mode eq "shift"} {
 }
 set nets_file $build/${tag}_${mode}_nets.txt
 
-# Route the changed nets in detail after the func pass
-# ECO_REROUTE=changed (the default) routes the nets that the passes left
-# unrouted and keeps every other wire, as the last hold pass does. The route
-# of every signal net along its guides (ECO_REROUTE=all) took 92 to 113
-# minutes a round on r39 to r41 and moved the wires of every net, so that
-# each round's reroute opened new setup, hold and transition misses for the
-# next round to mend. On r36e the detailed router did not keep the wires of
-# a partly routed layout: with the guides of the routed nets cleared or not,
-# it reported 3.7 million violations at 30 % of its first pass and was
-# stopped at 45 GB. Since r42 the last hold pass has routed its changed nets
-# with every other wire kept, in 29 minutes and with no violation, after the
-# global router's incremental mode had given them guides.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+# Route in detail after the func pass
+# ECO_REROUTE=all (the default) routes every signal net again along its
+# guides, the changed nets along the guides just made. It took 92 to 113
+# minutes a round on r39 to r41 with no violation. ECO_REROUTE=changed
+# routes only the nets that the passes left unrouted and keeps every other
+# wire, as the last hold pass does for a few nets. With the 10,342 changed
+# nets of r43's first round the detailed router reported 5.8 million
+# violations at 60 % of its first pass and was stopped at 41 GB, as on r36e
+# (3.7 million at 30 %).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
 if {$reroute ni {changed all}} {
   error "eco: ECO_REROUTE must be changed or all, not $reroute"
 }
