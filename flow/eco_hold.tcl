@@ -65,7 +65,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco_hold: $added hold buffers, [dict size $touched] nets to route"
 
-# Route the changed nets only
+# Route the changed nets only, if any
+# With no net to route, the router's pass over the layout (about 20 minutes)
+# would only read the wires back.
+if {![dict size $touched]} {
+  check_placement -verbose
+  write_db $build/5_eco_hold.odb
+  exit
+}
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 dict for {name net} $touched {
