@@ -76,3 +76,23 @@ proc check_constrained {} {
   }
   puts "checks: every endpoint constrained"
 }
+
+# Stop on a signal net that the detailed router left without a wire
+# The router counts no violation on a net that it never routes, such as a
+# net without guides, so the wires are counted here.
+proc check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "checks: [llength $unrouted] signal nets without a wire, first [lrange $unrouted 0 4]"
+  }
+  puts "checks: every signal net routed"
+}

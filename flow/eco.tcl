@@ -143,6 +143,7 @@ if {$mode eq "route"} {
     -output_drc $build/reports/${tag}_drc.rpt \
     -verbose 1
   puts "eco: round $round routed ($reroute nets)"
+  check_routed
   check_placement -verbose
   write_db $output
   exit

@@ -86,5 +86,6 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $build/reports/5_eco_hold_drc.rpt -verbose 1
+check_routed
 check_placement -verbose
 write_db $build/5_eco_hold.odb

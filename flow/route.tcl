@@ -80,5 +80,6 @@ if {$stage eq "grt"} {
     -output_drc $build/reports/5_route_drc.rpt \
     -save_guide_updates \
     -verbose 1
+  check_routed
   write_db $build/5_route.odb
 }
