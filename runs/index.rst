@@ -430,3 +430,12 @@ and overflow are not measured before routing.
      - 0
      - 0 router violations
      - 45,338 um2 (59 % of the core) at global route; 158,455 cells from synthesis; register spread 76.6 ps at SS with the macro clock pins, 31 clock pins over 45 ps at SS (r43n)
+   * - r43e r43 through one ECO round, swaps and the last hold pass (runs/r43e_first_eco_round.rst)
+     - 179d2c8, r43's layout, ECO passes of ba23c44 to 44cf228, ``eco-hold`` of 7d2bb2f
+     - final stage and GDS, 3,667 nets unrouted
+     - +10.6 ps (flow's final report, extracted, open nets without wires)
+     - 0
+     - +7.1 ps (FF) in the flow's report
+     - 0
+     - 0 router violations, 3,667 nets left without a wire; sign-off ``drc`` passes, ``lvs`` and ``parasitics`` fail on the opens
+     - 215,268 cells, 7.90 % SLVT; 89 slew pins at SS by the sign-off command; 26 clock pins over 45 ps at SS (worst 58.7 ps); register spread 76.4 ps at SS with the macro clock pins; trunk wire off M6 and M7 367.5 um

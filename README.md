@@ -10,13 +10,11 @@ at 800 MHz (SS, 0.63 V, 100 C) with 14 SRAM macros. Doorbells arrive on a
 
 ![Routed layout](runs/layout.png)
 
-The routed layout of runs record r41 (RTL of commit 5a27c47, before the
-stale-slot change, the hold column
-of r37 with the tree stage of commit 9712dd6, routed, taken through the ECO
-and threshold-swap stages of commit a04284d, a second ECO round of commit
-96be2b1 and a third of commit 73c9e86), drawn with the `layout-picture`
+The layout of runs record r43e (RTL and constraints of commit 179d2c8,
+r43's route taken through one ECO round, its threshold swaps and the last
+hold pass, 3,667 nets without a wire), drawn with the `layout-picture`
 target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
-(magenta) and M7 (cyan). `runs/clocks.png` shows its clock tree.
+(magenta) and M7 (cyan). `runs/clocks.png` shows the clock tree of r41.
 
 The design is **not signed off**. Commit 179d2c8 changed the release of
 descriptors after a PCIe reset (every slot is stale until its next doorbell
@@ -29,11 +27,19 @@ to the final stage without the ECO rounds (r43n), it misses setup by 7.9 ps
 at SS and hold by 17.1 ps at FF by the sign-off command, with 4,500 pins
 over the slew limit at SS, misses of the kinds that the ECO rounds mend. Its
 register arrival spread, the macro clock pins now included, is 76.6 ps at
-SS (runs record r43). The ECO rounds, which take the flow from synthesis
-well beyond one working session, have not been run on it. Unless a row
-names r43, every routed figure below comes from the RTL of commit 5a27c47
-under the former derates, and, since the macros have only typical views,
-the routed timing figures are estimates.
+SS (runs record r43). r43e takes r43 through one ECO round, its threshold
+swaps and the last hold pass (flow of commits ba23c44 to 7d2bb2f). The flow
+reads setup +10.6 ps at SS and hold +7.1 ps at FF on it, the sign-off
+command's `drc` passes, and its `slack` passes, but 3,667 signal nets have
+no wire, so its `parasitics` and `lvs` fail and the slack figures are not
+a sign-off: the nets of every cell that the round's design and func passes
+added got no guide from the incremental global route of the later route
+pass, and the detailed router counts no violation on a net it never
+routes. A check after every detailed route now stops the flow on such a net
+(runs record r43e). Unless a row names r43 or r43e, every routed figure
+below comes from the RTL of commit 5a27c47 under the former derates, and,
+since the macros have only typical views, the routed timing figures are
+estimates.
 
 Besides r43, five layouts have been routed in detail:
 the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
@@ -91,22 +97,22 @@ sign-off run (`runs/signoff.csv`).
 | Setup at SS, placed, aged | 0 ps slack | +35.0 ps after global placement, +30.4 ps after detailed placement, new derates (r43); +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r43, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -17.2 ps, TNS -63.1 ps / +4.9 ps at FF after the func hold pass, +5.0 ps after the shift hold pass, new derates (r43); -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r43, r36 and r37 |
 | Setup / hold at global route | 0 ps | -10.7 ps, TNS -15.4 ps / +2.5 ps at FF (func), no overflow, new derates (r43); -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r43, r36, r37, r38 and r38b |
-| Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views): -7.9 ps at SS in `func` on r43n (5 endpoints, into a translation macro's address; routed, no ECO round, new derates); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | sign-off command's `slack` on r43n, r42, r41, r40 and r36e |
-| Hold after routing | 0 ps | estimate (typical-only macro views): -17.1 ps at FF on r43n (8 endpoints, into a data macro's write data; no ECO round or last hold pass); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | sign-off command's `slack` on r43n, r42, r41 and r40 |
+| Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views): r43e (one ECO round, new derates) +10.6 ps at SS in the flow's final report, and the sign-off command's `slack` passes, with 3,667 nets unrouted, so not a sign-off; -7.9 ps at SS in `func` on r43n (5 endpoints, into a translation macro's address; routed, no ECO round, new derates); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | flow's final report on r43e; sign-off command's `slack` on r43e, r43n, r42, r41, r40 and r36e |
+| Hold after routing | 0 ps | estimate (typical-only macro views): r43e +7.1 ps at FF in the flow's final report, the sign-off command's `slack` passes, with 3,667 nets unrouted; -17.1 ps at FF on r43n (8 endpoints, into a data macro's write data; no ECO round or last hold pass); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +6.9 ps at FF in `func` (input port `din_data[510]` into the scanner's input buffer), +9.3 ps in `shift` at FF (r42); r41 +0.3 ps on the same path; r40 -3.0 ps on 6 endpoints | flow's final report on r43e; sign-off command's `slack` on r43e, r43n, r42, r41 and r40 |
 | Port register skew | 62.5 ps | 84.7 ps at SS (r10); not judged since: the `clocks` item was stopped without a verdict on r39 after 93 minutes and on r40 after 125 minutes, and a second run on r40 took 129 minutes for its single-threaded audit of `func` at SS and was stopped 70 minutes into its audit of `shift` at SS | sign-off run r10 |
-| Data transition | 75 ps | r43n (routed, no ECO round): 4,500 pins over at SS, 1,737 at TT, 1,289 at FF, worst 353.2 ps; after three ECO rounds on the RTL of 5a27c47: 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r43n, r42, r41, r40 and r36e |
-| Clock transition | 45 ps | r43n (routed, no ECO round): 31 pins over at SS (worst 61.1 ps at a split copy of an upper branch buffer) and 8 at FF, both modes at SS; r41: 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | `make check-clocks` on r41 and r40; own clock check on r43n |
-| Clock skew (register arrival spread) | 80 ps | 76.6 ps at SS in both modes and 51.7 ps at FF in `func`, the 14 macro clock pins included, r43n (routed, no ECO round; TT and shift FF not run); without the macro pins: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
-| Trunk segments on M6 and M7 | every segment | 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | `make check-trunks` on r41 and r40 |
-| Router violations | 0 | 0 after the route of r43 (85 minutes on 8 threads, peak 32.6 GB); 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r43, r39, r40, r41, r36e and r36n |
-| DRC | clean | pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r41, r40, r32n and r27 (runs without `--record`) |
+| Data transition | 75 ps | r43e (one ECO round, 3,667 nets unrouted): 89 pins over at SS, 15 at TT, 9 at FF, worst 129.7 ps, both modes; r43n (routed, no ECO round): 4,500 pins over at SS, 1,737 at TT, 1,289 at FF, worst 353.2 ps; after three ECO rounds on the RTL of 5a27c47: 20 pins over at SS, 2 at TT, none at FF, worst 109.9 ps, both modes (r42 and r41); r40 165 at SS, 91 at TT, 71 at FF; r36e 464 at SS | sign-off command's `electrical` on r43e, r43n, r42, r41, r40 and r36e |
+| Clock transition | 45 ps | r43e: 26 pins over at SS (worst 58.7 ps at a `pcie_clk` leaf buffer, 54.2 ps on `core_clk` at split copies of upper branch buffers), 12 at TT, 9 at FF, both modes; r43n (routed, no ECO round): 31 pins over at SS (worst 61.1 ps at a split copy of an upper branch buffer) and 8 at FF, both modes at SS; r41: 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | own clock check (six runs) on r43e and r43n; `make check-clocks` on r41 and r40 |
+| Clock skew (register arrival spread) | 80 ps | 76.4 ps at SS, 58.0 ps at TT and 50.6 ps at FF, both modes, the macro clock pins included (r43e); 76.6 ps at SS in both modes and 51.7 ps at FF in `func`, the 14 macro clock pins included, r43n (routed, no ECO round; TT and shift FF not run); without the macro pins: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
+| Trunk segments on M6 and M7 | every segment | 474 of 7,525 off M6 and M7 (367.5 um), 675 vias and 97 patches off the stacks (r43e); 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | own trunk check on r43e; `make check-trunks` on r41 and r40 |
+| Router violations | 0 | 0 after r43e's ECO route of every net (77 minutes, peak 32.3 GB), which left 3,667 nets without a wire and without a violation; 0 after the route of r43 (85 minutes on 8 threads, peak 32.6 GB); 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r43, r39, r40, r41, r36e and r36n |
+| DRC | clean | pass on r43e (3 of 3 items on 162 of 806 windows, 2,536 s; 78,561 markers in 18 rules that stock blocks also break not judged), with 3,667 nets unrouted; pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r43e, r41, r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r41, and the same on r39, drop map of r39 in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r41 and r39 |
-| Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | `make check-reserved-tracks` on r41 and r39 |
+| Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | own reserved-track check on r43e; `make check-reserved-tracks` on r41 and r39 |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r41 and r39; 126.2 mW on r10) | sign-off command's `power` on r41 and r39 |
-| SLVT share | at most 35 % | 7.59 % of 214,756 cells, no flop or clock buffer off LVT | `make check-layout` on r41 |
+| SLVT share | at most 35 % | 7.90 % of 215,268 cells, no flop or clock buffer off LVT (r43e); 7.59 % of 214,756 on r41 | own layout check on r43e; `make check-layout` on r41 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of 179d2c8 with the bench of 8189cdb |
 | Coverage (lines / branches) | 90 % / 90 % | 100 % (878 of 878) / 100 % (357 of 357) | sign-off command's `coverage` in `make bench` (CI), RTL of 179d2c8 with the bench of 8189cdb |
-| Scan chains | 16, every chain shifts | 16 pass over 2,180 cycles | `make scan-sim` on r41 |
+| Scan chains | 16, every chain shifts | 16 pass over 2,192 cycles (r43e); 16 over 2,180 on r41 | own scan shift simulation on r43e; `make scan-sim` on r41 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r41 (not signed off), LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views` on r41, runs/r41_third_eco_round.rst |
 | CI time | about 20 minutes | a clean-clone run of `.ci/run` of commit 9441ea0 with an empty HOME passed all 15 steps in 1,609 s (27 minutes) beside a layout run (global placement 816 s, early sign-off run 773 s, testbench with coverage 44 s, mutants 277 s); 23 minutes (1,387 s) for the landing of 479ae3d | `.ci/run` |
 
@@ -139,7 +145,8 @@ Closed:
 - Own checks, each seen to fail on a bad input: floorplan and scan, clock
   transition and skew at every corner and mode (gated registers included
   in shift mode), threshold voltages and channel straps, trunk segments,
-  supply vias on the reserved M7 tracks, the LEF and the views' read-back,
+  supply vias on the reserved M7 tracks, signal nets without a wire after
+  each detailed route, the LEF and the views' read-back,
   the four-state reset run, and the scan shift simulation.
 - Of the sign-off command's checks: on r10 size, bench, design, structure,
   grid, coverage, equivalence, RTL match, crossings, gate-level simulation,
@@ -162,10 +169,18 @@ it):
   r43 was routed with no router violation, and r43n, its route taken
   straight to the final stage, misses setup by 7.9 ps at SS (5 endpoints)
   and hold by 17.1 ps at FF (8 endpoints), with 4,500 pins over the slew
-  limit at SS, by the sign-off command's `slack` and `electrical` (runs
-  record r43). The ECO rounds, their threshold swaps and the last hold
-  pass, which mended these kinds of miss on r39 to r42, take the flow past
-  a working session from synthesis, and have not been run on r43. On the
+  limit at SS (runs record r43). r43e, r43 through one ECO round, its
+  swaps and the last hold pass, has 3,667 signal nets without a wire: the
+  nets of the cells that the round's design and func passes added, created
+  in sessions before the route pass, got no guide from its incremental
+  global route. The flow reads setup +10.6 ps and hold +7.1 ps on r43e and
+  the sign-off command's `slack` passes, with those nets unrouted, and its
+  `parasitics` and `lvs` fail (runs record r43e). A route of them needs
+  guides, from a full global route before the route of every net or from an
+  incremental global route in the session that creates the nets; neither
+  has been tried. The route of the changed nets alone
+  (`ECO_REROUTE=changed`) reported 5.8 million violations at 60 % of the
+  router's first pass, with the same nets unguided. On the
   RTL of 5a27c47 under the former derates, the sign-off
   command's `slack` passed every item on r42 in both modes at every corner
   (setup +8.2 ps, hold +6.9 ps at worst), an estimate, since the macros have
@@ -175,9 +190,10 @@ it):
   the paths from the macros kept about 400 ps of slack and those into them
   about 330 ps in a probe with placement parasitics, while the worst paths
   of r43n end at macro pins through their setup and hold checks.
-- Clock transition. r43n has 31 clock pins over 45 ps at SS (worst
-  61.1 ps, split copies of two upper branch buffers) and 8 at FF, before
-  any ECO round sizes clock drivers. r41 has 20 clock pins over 45 ps at
+- Clock transition. r43e has 26 clock pins over 45 ps at SS, 12 at TT and
+  9 at FF, worst 58.7 ps at a `pcie_clk` leaf buffer and 54.2 ps at split
+  copies of upper `core_clk` branch buffers, after its ECO round sized 20
+  clock drivers (r43n: 31 at SS). r41 has 20 clock pins over 45 ps at
   SS, 16 at TT and 16 at FF (own clock check), worst 66.2 ps at SS. They are the upper
   buffers of the output buffer's entry clocks, one split branch buffer with
   its copies, the first root buffer and one delay buffer. Their drivers are
@@ -185,7 +201,9 @@ it):
   the wires (the port buffer's 124 um trunk to the root buffer, entry clock
   nets of five or six loads), so sizing cannot mend them and these nets
   must be split or repeated in the tree stage.
-- Data transition. The sign-off command's `electrical` on r41 finds 20
+- Data transition. On r43e the sign-off command's `electrical` finds 89
+  pins over 75 ps at SS, 15 at TT and 9 at FF (worst 129.7 ps), with 3,667
+  nets unrouted. The sign-off command's `electrical` on r41 found 20
   pins over 75 ps at SS and 2 at TT in both modes, none at FF (worst
   109.9 ps at `wire133254/A`), against 165, 91 and 71 on r40. The third
   round's route buffers took out the pins whose transition grew along long
@@ -201,8 +219,9 @@ it):
   131 in the same strip of r39's database straight after the routing stage,
   so the router's end-of-route count and its own check disagree, and the
   ECO stage does not cause the markers. The cause is not known.
-- Trunk layers: 411 short pieces (303.7 um), 564 vias and 74 patches of
-  the trunk nets stay off M6 and M7 outside the pin stacks on r41 (408, 552
+- Trunk layers: 474 short pieces (367.5 um), 675 vias and 97 patches of
+  the trunk nets stay off M6 and M7 outside the pin stacks on r43e, and
+  411 (303.7 um), 564 and 74 on r41 (408, 552
   and 78 on r40). On r39, 259 of the pieces were on M5, 170 of them under
   0.25 um, where the detailed router moves an M6 trunk to the next track,
   and the others lay on M2 to M4 within about 3 um of a pin stack.
@@ -219,10 +238,10 @@ it):
   flow group decides it: global placement 816 s and the early sign-off run
   773 s, one after the other.
 - Release: the hand-off views are built from r41, which is not signed off
-  and differs from r42 by two hold buffers,
-  and no `make signoff` has run from a clean checkout. The stages to GDS
-  with three ECO rounds add up to well over 8 hours on 8 threads, and r37
-  to r41 each start from the databases of an earlier run.
+  and predates the stale-slot RTL and the current derates, and no `make
+  signoff` has run from a clean checkout. The flow now runs one ECO round
+  by default (`ECO_ROUNDS=1`); from synthesis to GDS it took about 7 hours
+  on 8 threads for r43 and r43e, in two sessions.
 - Test gaps: mutant 7 (the core-side release of the doorbell FIFO's reset
   synchronizer one edge early) survives, and cannot show at the ports
   (r33). The bench judges the readies under reset only at clock edges
