@@ -17,13 +17,15 @@ module db_ingress
   // Slot table
   output logic [QUEUES-1:0]     slot_valid,
   output logic [QUEUES-1:0]     slot_stale,
-  output logic [QUEUES*16-1:0]  slot_producer
+  output logic [QUEUES*16-1:0]  slot_producer,
+
+  // Record written into the slot table
+  output logic                  record_valid,
+  output logic [4:0]            record_slot,
+  output logic [15:0]           record_producer
 );
 
-  logic        record_valid;
   logic [20:0] record;
-  logic [4:0]  record_slot;
-  logic [15:0] record_producer;
 
   // Keep the slot and the producer index of each record
   db_fifo #(

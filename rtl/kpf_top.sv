@@ -49,6 +49,9 @@ module kpf_top
   // Doorbell table
   logic [QUEUES-1:0]       slot_valid;
   logic [QUEUES-1:0]       slot_stale;
+  logic                    record_valid;
+  logic [4:0]              record_slot;
+  logic [15:0]             record_producer;
   logic [QUEUES*16-1:0]    slot_producer;
 
   // Scanner
@@ -71,6 +74,9 @@ module kpf_top
   logic                    p1_fire;
   logic [15:0]             p1_wqe;
   logic [511:0]            p1_data;
+  logic                    sent_valid;
+  logic [4:0]              sent_queue;
+  logic [15:0]             sent_wqe;
   logic [63:0]             key_table_base;
   logic [63:0]             page_table_base;
   logic                    translate;
@@ -196,7 +202,10 @@ module kpf_top
     .db_ready(db_ready),
     .slot_valid(slot_valid),
     .slot_stale(slot_stale),
-    .slot_producer(slot_producer)
+    .slot_producer(slot_producer),
+    .record_valid(record_valid),
+    .record_slot(record_slot),
+    .record_producer(record_producer)
   );
 
   // Input and registers
@@ -227,6 +236,9 @@ module kpf_top
     .p1_wqe(p1_wqe),
     .p1_data(p1_data),
     .hold_ready(hold_ready),
+    .sent_valid(sent_valid),
+    .sent_queue(sent_queue),
+    .sent_wqe(sent_wqe),
     .sweep_busy(sweep_busy),
     .fetch_idle(fetch_idle),
     .window_idle(window_idle),
@@ -457,6 +469,12 @@ module kpf_top
     .slot_valid(slot_valid),
     .slot_stale(slot_stale),
     .slot_producer(slot_producer),
+    .record_valid(record_valid),
+    .record_slot(record_slot),
+    .record_producer(record_producer),
+    .sent_valid(sent_valid),
+    .sent_queue(sent_queue),
+    .sent_wqe(sent_wqe),
     .slot_busy(slot_busy),
     .release_idle(release_idle),
     .hold_read_valid(hold_read_valid),

@@ -23,6 +23,12 @@ module release_queues
   input  logic [QUEUES-1:0]        slot_valid,
   input  logic [QUEUES-1:0]        slot_stale,
   input  logic [QUEUES*16-1:0]     slot_producer,
+  input  logic                     record_valid,
+  input  logic [4:0]               record_slot,
+  input  logic [15:0]              record_producer,
+  input  logic                     sent_valid,
+  input  logic [4:0]               sent_queue,
+  input  logic [15:0]              sent_wqe,
   input  logic [QUEUES*16-1:0]     slot_pd,
 
   // Pick at P7
@@ -58,6 +64,8 @@ module release_queues
   logic [63:0]              ready_entries;
   logic [QUEUES-1:0]        front0_ready;
   logic [QUEUES-1:0]        front1_ready;
+  logic [QUEUES-1:0]        front0_withdrawn;
+  logic [QUEUES-1:0]        front1_withdrawn;
   logic [QUEUES-1:0]        masked_request;
   logic [QUEUES-1:0]        grant_masked;
   logic [QUEUES-1:0]        grant_any;
@@ -97,12 +105,16 @@ module release_queues
   logic [QUEUES-1:0]        settled;
   logic [QUEUES-1:0]        stale_ready;
   logic [QUEUES-1:0]        head_stale;
+  logic [QUEUES-1:0]        head_withdrawn;
+  logic [7:0]               outstanding [QUEUES];
+  logic [7:0]               withdrawn_left [QUEUES];
 
   logic [FRONT_BITS-1:0]    selected;
   logic [15:0]              selected_pd;
   logic                     pick_clk;
 
-  // Release at once for a disabled or stale slot, else on keys and doorbell
+  // Release at once for a disabled or stale slot, or a withdrawn doorbell,
+  // else on keys and doorbell
   function automatic logic descriptor_ready(
     input logic [20:0]            binding,
     input logic [15:0]            wqe,
@@ -110,13 +122,27 @@ module release_queues
     input logic                   enabled,
     input logic                   doorbell_valid,
     input logic                   stale,
+    input logic                   withdrawn,
     input logic [15:0]            producer
   );
     logic        keys_ready;
     logic [15:0] distance;
     keys_ready = (~binding[18] | entries[binding[5:0]]) & (~binding[19] | entries[binding[11:6]]) & (~binding[20] | entries[binding[17:12]]);
     distance = producer - wqe;
-    return ~enabled | stale | (keys_ready & doorbell_valid & (distance != 16'd0) & ~distance[15]);
+    return ~enabled | stale | withdrawn | (keys_ready & doorbell_valid & (distance != 16'd0) & ~distance[15]);
+  endfunction
+
+  // A withdrawn doorbell counts once the producer index in force does not
+  // cover the WQE index
+  function automatic logic doorbell_withdrawn(
+    input logic                   withdrawn,
+    input logic [15:0]            wqe,
+    input logic                   doorbell_valid,
+    input logic [15:0]            producer
+  );
+    logic [15:0] distance;
+    distance = producer - wqe;
+    return withdrawn & ~(doorbell_valid & (distance != 16'd0) & ~distance[15]);
   endfunction
 
   // Keep the lowest set bit, with a log-depth prefix OR to keep the pick short
@@ -159,12 +185,13 @@ module release_queues
 
   assign staged_enable = |(slot_enable & staged_here);
   assign staged_doorbell = |(slot_valid & staged_here);
-  assign staged_ready = descriptor_ready(staged_record[20:0], staged_record[RECORD_BITS-1 -: 16], ready_entries, staged_enable, staged_doorbell, 1'b0, staged_producer);
+  assign staged_ready = descriptor_ready(staged_record[20:0], staged_record[RECORD_BITS-1 -: 16], ready_entries, staged_enable, staged_doorbell, 1'b0, 1'b0, staged_producer);
 
   // Count the cycles since each queue last took a descriptor. A stale slot
-  // releases its descriptors with S[120] set, but only once it has taken none
-  // for three cycles, because a record sent ahead of a descriptor can still
-  // be in the doorbell FIFO when the descriptor reaches its queue.
+  // and a withdrawn doorbell release descriptors with S[120] set, but only
+  // once the queue has taken none for three cycles, because a record sent
+  // ahead of a descriptor can still be in the doorbell FIFO when the
+  // descriptor reaches its queue.
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_settle
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -185,11 +212,46 @@ module release_queues
 
   assign stale_ready = slot_enable & slot_stale & settled;
 
-  // Readiness of the first two descriptors, a staged one from its register
+  // Count the descriptors that a record withdraws its doorbell from. A
+  // record that moves a slot's producer index back, or the first record of
+  // a slot after a reset, withdraws it from every descriptor of the slot
+  // taken on din_ before it. These are the oldest descriptors of the slot,
+  // so a count of them that each pick lowers marks them at the front.
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_withdraw
+    logic       sent_here;
+    logic       record_here;
+    logic [15:0] back;
+    logic       moved_back;
+
+    assign sent_here = sent_valid & (sent_queue == 5'(queue));
+    assign record_here = record_valid & (record_slot == 5'(queue));
+    assign back = slot_producer[queue*16 +: 16] - record_producer;
+    assign moved_back = ~slot_valid[queue] | ((back != 16'd0) & ~back[15]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[queue] <= '0;
+        withdrawn_left[queue] <= '0;
+      end else begin
+        outstanding[queue] <= outstanding[queue] + 8'(sent_here) - 8'(pick[queue]);
+        if (record_here & moved_back) begin
+          withdrawn_left[queue] <= outstanding[queue] - 8'(pick[queue]);
+        end else if (pick[queue] & (withdrawn_left[queue] != '0)) begin
+          withdrawn_left[queue] <= withdrawn_left[queue] - 8'd1;
+        end
+      end
+    end
+  end
+
+  // Readiness of the first two descriptors, a staged one from its register.
+  // A staged descriptor was taken in the last cycle, so its queue is not
+  // settled and its doorbell not judged withdrawn.
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      front0_ready[queue] = front0_staged[queue] ? staged_ready : front0_valid[queue] & descriptor_ready(front0[queue][20:0], front0[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], slot_producer[queue*16 +: 16]);
-      front1_ready[queue] = front1_staged[queue] ? staged_ready : front1_valid[queue] & descriptor_ready(front1[queue][20:0], front1[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], slot_producer[queue*16 +: 16]);
+      front0_withdrawn[queue] = ~front0_staged[queue] & settled[queue] & doorbell_withdrawn(withdrawn_left[queue] != '0, front0[queue][RECORD_BITS-1 -: 16], slot_valid[queue], slot_producer[queue*16 +: 16]);
+      front1_withdrawn[queue] = ~front1_staged[queue] & settled[queue] & doorbell_withdrawn(withdrawn_left[queue] > 8'd1, front1[queue][RECORD_BITS-1 -: 16], slot_valid[queue], slot_producer[queue*16 +: 16]);
+      front0_ready[queue] = front0_staged[queue] ? staged_ready : front0_valid[queue] & descriptor_ready(front0[queue][20:0], front0[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], front0_withdrawn[queue], slot_producer[queue*16 +: 16]);
+      front1_ready[queue] = front1_staged[queue] ? staged_ready : front1_valid[queue] & descriptor_ready(front1[queue][20:0], front1[queue][RECORD_BITS-1 -: 16], ready_entries, slot_enable[queue], slot_valid[queue], stale_ready[queue], front1_withdrawn[queue], slot_producer[queue*16 +: 16]);
     end
   end
 
@@ -304,6 +366,7 @@ module release_queues
         rest_valid[queue] <= 1'b0;
         head_ready[queue] <= 1'b0;
         head_stale[queue] <= 1'b0;
+        head_withdrawn[queue] <= 1'b0;
       end else begin
         head_stale[queue] <= stale_ready[queue];
         if (pick_here) begin
@@ -314,6 +377,7 @@ module release_queues
           front1_staged[queue] <= front1_valid[queue] & ~third_valid & insert_here;
           front2_staged[queue] <= third_valid & ~rest_left & insert_here;
           head_ready[queue] <= front1_ready[queue];
+          head_withdrawn[queue] <= front1_withdrawn[queue];
         end else begin
           front0_valid[queue] <= front0_valid[queue] | insert_here;
           front1_valid[queue] <= front1_valid[queue] | (front0_valid[queue] & insert_here);
@@ -322,6 +386,7 @@ module release_queues
           front1_staged[queue] <= front0_valid[queue] & ~front1_valid[queue] & insert_here;
           front2_staged[queue] <= front1_valid[queue] & ~third_valid & insert_here;
           head_ready[queue] <= front0_ready[queue];
+          head_withdrawn[queue] <= front0_withdrawn[queue];
         end
         rest_valid[queue] <= rest_left | append;
       end
@@ -448,7 +513,7 @@ module release_queues
     pick_slot <= selected[FRONT_BITS-1 -: HOLD_ID_BITS];
     pick_record <= selected[RECORD_BITS-1:0];
     pick_pd <= selected_pd;
-    pick_enabled <= |(slot_enable & ~head_stale & grant);
+    pick_enabled <= |(slot_enable & ~head_stale & ~head_withdrawn & grant);
   end
 
   assign slot_busy = front0_valid;

@@ -36,6 +36,11 @@ module scanner
   output logic [511:0]          p1_data,
   input  logic                  hold_ready,
 
+  // Descriptor taken on din_
+  output logic                  sent_valid,
+  output logic [4:0]            sent_queue,
+  output logic [15:0]           sent_wqe,
+
   // Block state
   input  logic                  sweep_busy,
   input  logic                  fetch_idle,
@@ -174,6 +179,22 @@ module scanner
         p1_group_key1[group*KEY_BITS +: KEY_BITS] <= head_next[256+40 +: KEY_BITS];
         p1_group_key2[group*KEY_BITS +: KEY_BITS] <= head_next[384+40 +: KEY_BITS];
       end
+    end
+  end
+
+  // Note each descriptor as it is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= push & (din_data[7:0] != OP_FLUSH) & (din_data[7:0] != OP_REG_WRITE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      sent_queue <= din_data[12:8];
+      sent_wqe <= din_data[31:16];
     end
   end
 
