@@ -157,7 +157,7 @@ ECO_REROUTE ?= all
 export ECO_SETUP_MOVES ECO_REPAIR_DESIGN ECO_REROUTE
 
 $(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN) reroute=$(ECO_REROUTE)
+	@$(STAMP) $@ $< $(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl flow/trunk_guides.tcl $(FUNC_SDC) $(SHIFT_SDC) -- threads=$(NUM_CORES) setup_moves=$(ECO_SETUP_MOVES) repair_design=$(ECO_REPAIR_DESIGN) reroute=$(ECO_REROUTE)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
 	ECO_MODE=shift $(RUN_OPENROAD) -log $(LOGS)/5_eco_shift.log flow/eco.tcl
@@ -189,7 +189,7 @@ export ECO_ROUNDS
 
 define eco_round
 $$(FLOW_DIR)/eco$(1).sha: $$(FLOW_DIR)/$(2) FORCE
-	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl $$(FUNC_SDC) $$(SHIFT_SDC) -- threads=$$(NUM_CORES) setup_moves=$$(ECO_SETUP_MOVES) repair_design=$$(ECO_REPAIR_DESIGN) reroute=$$(ECO_REROUTE) design_margin=$$(ECO$(1)_DESIGN_MARGIN) hold_margin=$$(ECO$(1)_HOLD_MARGIN)
+	@$$(STAMP) $$@ $$< $$(SETUP) flow/eco.tcl flow/eco_slew.tcl flow/checks.tcl flow/trunk_guides.tcl $$(FUNC_SDC) $$(SHIFT_SDC) -- threads=$$(NUM_CORES) setup_moves=$$(ECO_SETUP_MOVES) repair_design=$$(ECO_REPAIR_DESIGN) reroute=$$(ECO_REROUTE) design_margin=$$(ECO$(1)_DESIGN_MARGIN) hold_margin=$$(ECO$(1)_HOLD_MARGIN)
 
 $$(FLOW_DIR)/5_eco$(1).odb: $$(FLOW_DIR)/eco$(1).sha
 	ECO_ROUND=$(1) ECO_MODE=shift ECO_DESIGN_MARGIN=$$(ECO$(1)_DESIGN_MARGIN) ECO_HOLD_MARGIN=$$(ECO$(1)_HOLD_MARGIN) \
@@ -220,7 +220,7 @@ LAST_ECO := $(FLOW_DIR)/$(if $(filter 1,$(ECO_ROUNDS)),5_eco_vt.odb,5_eco$(ECO_R
 ECO_LAST_HOLD_MARGIN ?= 6
 
 $(FLOW_DIR)/eco_hold.sha: $(LAST_ECO) FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/eco_hold.tcl flow/checks.tcl $(FUNC_SDC) -- threads=$(NUM_CORES) rounds=$(ECO_ROUNDS) hold_margin=$(ECO_LAST_HOLD_MARGIN)
+	@$(STAMP) $@ $< $(SETUP) flow/eco_hold.tcl flow/checks.tcl flow/trunk_guides.tcl $(FUNC_SDC) -- threads=$(NUM_CORES) rounds=$(ECO_ROUNDS) hold_margin=$(ECO_LAST_HOLD_MARGIN)
 
 $(FLOW_DIR)/5_eco_hold.odb: $(FLOW_DIR)/eco_hold.sha
 	ECO_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) $(RUN_OPENROAD) -log $(LOGS)/5_eco_hold.log flow/eco_hold.tcl

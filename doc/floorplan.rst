@@ -387,10 +387,12 @@ count (``NUM_CORES``, 8 by default).
        then slew and capacitance repair, changed nets unrouted), then
        ``5_eco_func.odb`` (setup and hold repair on wires extracted again,
        changed nets unrouted), then in a session without timing data
-       ``5_eco.odb`` (a global route of the nets that any pass changed and
-       a detailed route of every signal net along its guides, or of the
-       changed nets alone with ``ECO_REROUTE=changed``)
-     - a placement violation
+       ``5_eco.odb`` (a global route of every net with the trunk guides
+       applied again, and a detailed route of every signal net along the
+       new guides, or of the changed nets alone with
+       ``ECO_REROUTE=changed``)
+     - a placement violation, an unrouted net without guides before the
+       detailed route, a signal net without a wire after it
    * - ``eco-vt``
      - ``5_eco.spef``, then ``5_eco_vt.odb`` (data cells on paths within
        5 ps of setup and drivers of pins over the transition limit swapped
@@ -411,8 +413,10 @@ count (``NUM_CORES``, 8 by default).
      - ``5_eco_hold.odb``, hold repair with a 6 ps margin on the last
        round's swapped layout (``5_eco_vt.odb``, or the second or third
        round's with ``ECO_ROUNDS=2`` or ``3``) and its extracted wires, with
-       only the new buffers' nets routed
-     - a placement violation
+       every net routed globally and only the new buffers' nets routed in
+       detail
+     - a placement violation, an unrouted net without guides before the
+       detailed route, a signal net without a wire after it
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
        ``5_eco_hold.odb``

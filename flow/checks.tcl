@@ -96,3 +96,22 @@ proc check_routed {} {
   }
   puts "checks: every signal net routed"
 }
+
+# Stop on an unrouted signal net without guides before a detailed route
+# The detailed router skips such a net without a message.
+proc check_guides {} {
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "checks: [llength $unguided] unrouted signal nets without guides, first [lrange $unguided 0 4]"
+  }
+  puts "checks: every unrouted signal net has guides"
+}

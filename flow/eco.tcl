@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/eco_slew.tcl
+source flow/trunk_guides.tcl
 file mkdir $build/reports
 
 # Run one pass a mode
@@ -13,9 +14,8 @@ file mkdir $build/reports
 # extracted again. The route pass then routes the nets that any pass
 # changed, in a session of its own without timing data: in the func pass's
 # session, with three corners of extracted wires loaded, the router of r43's
-# first round grew to 48 GB and was stopped by the kernel. The global
-# router's incremental mode keeps its guides in memory and writes none to
-# the database, so both routers run in that one session.
+# first round grew to 48 GB and was stopped by the kernel. The route pass
+# routes every net globally and then in detail, in that one session.
 #
 # Hold is repaired in the pass after the slew repair, on wires extracted
 # again. In one session with it on r40, hold repair missed three din_data
@@ -57,9 +57,9 @@ if {$mode eq "shift"} {
 set nets_file $build/${tag}_${mode}_nets.txt
 
 # Route in detail after the func pass
-# ECO_REROUTE=all (the default) routes every signal net again along its
-# guides, the changed nets along the guides just made. It took 92 to 113
-# minutes a round on r39 to r41 with no violation. ECO_REROUTE=changed
+# ECO_REROUTE=all (the default) routes every signal net again along the
+# guides just made. It took 92 to 113 minutes a round on r39 to r41 with no
+# violation. ECO_REROUTE=changed
 # routes only the nets that the passes left unrouted and keeps every other
 # wire, as the last hold pass does for a few nets. With the 10,342 changed
 # nets of r43's first round the detailed router reported 5.8 million
@@ -105,27 +105,20 @@ if {$mode eq "route"} {
     error "eco: [llength $unlisted] unrouted nets that no pass lists, first [lrange $unlisted 0 4]"
   }
 
-  # Route the changed nets globally
-  # Its incremental mode routes the nets whose pins change while it is open,
-  # and reconnecting a pin is such a change. Only these nets get new guides,
-  # and every other net keeps the guides of the routing stage, the trunks'
-  # among them. Until r36 the whole layout was routed globally again, which
-  # took about 2.5 hours with the trunk planning and undid most of the slew
-  # repair (3,977 pins over the limit after the reroute of r32e against
-  # 2,443 nets repaired before it).
+  # Route every net globally, then give the trunks their own guides again
+  # The global router's incremental mode routes nothing in a session that
+  # has no global route of its own in memory, even after the guides are read
+  # back: on r43's first round the nets of the 3,667 cells that the design
+  # and func passes added got no guide from it and stayed unrouted. The
+  # trunks are planned again, since the passes change clock nets and the
+  # routing stage's trunk guides then no longer fit their pins.
+  route_trunks_apart $input $build/${tag}_trunk_guides.txt $build/logs/${tag}_trunks.log
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set iterms [$net getITerms]
-    if {[llength $iterms]} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental \
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
     -congestion_report_file $build/reports/${tag}_congestion.rpt
-  puts "eco: round $round, [dict size $touched] nets routed globally"
+  apply_trunk_guides $build/${tag}_trunk_guides.txt
+  check_guides
+  puts "eco: round $round, every net routed globally, [dict size $touched] of them changed"
 
   # With ECO_REROUTE=all, unroute every signal net
   if {$reroute eq "all"} {

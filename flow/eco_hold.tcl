@@ -1,6 +1,7 @@
 # Last hold repair on the routed kpf_top
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/trunk_guides.tcl
 file mkdir $build/reports
 
 # Read the last round's layout with its extracted wires
@@ -73,18 +74,24 @@ if {![dict size $touched]} {
   write_db $build/5_eco_hold.odb
   exit
 }
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 dict for {name net} $touched {
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+
+# Route every net globally for guides, then the unrouted nets in detail
+# The global router's incremental mode routes nothing in a session without a
+# global route of its own in memory, so the new nets would get no guide. The
+# trunks take the guides that the last round's route pass planned, since
+# neither the swaps nor the hold buffers change a clock net. The detailed
+# router keeps every wire that is left.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
+  -congestion_report_file $build/reports/5_eco_hold_congestion.rpt
+apply_trunk_guides $build/${tag}_trunk_guides.txt
+check_guides
 detailed_route -output_drc $build/reports/5_eco_hold_drc.rpt -verbose 1
 check_routed
 check_placement -verbose
