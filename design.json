@@ -68,15 +68,15 @@
     "plusargs": [
       "+test=workload",
       "+test=hit_rate",
-      "+test=miss_order,paged_stall +seed=3",
+      "+test=miss_order,paged_stall,withdrawn_several +seed=3",
       "+test=backpressure +seed=5",
-      "+test=review_fence,review_slots,fence_entries,idle_write",
-      "+test=replacement,pick_insert,held_invalidate,flush_held_invalidate",
+      "+test=review_fence,review_slots,fence_entries,idle_write,withdrawn_fence,withdrawn_idle",
+      "+test=replacement,pick_insert,held_invalidate,flush_held_invalidate,withdrawn_window",
       "+test=doorbell,disable_behind_window,disable_behind_hold,disable_behind_fence,disable_behind_idle,stale_judgement +seed=2",
       "+test=config,doorbell_moved_back +seed=4",
       "+test=resets +seed=1",
-      "+test=resets,picked_at_reset +seed=2",
-      "+test=backpressure +seed=11",
+      "+test=resets,picked_at_reset,withdrawn_reset +seed=2",
+      "+test=backpressure,withdrawn_hold +seed=11",
       "+test=resets,stale_judgement +seed=6"
     ]
   },

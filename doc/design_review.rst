@@ -179,22 +179,29 @@ named by their ``+test`` plusarg.
      - assertion in the hold wrapper (no slot read before its write) in every
        run, ``+test=review_fence`` with a merged key that is already ready
    * - C2
-     - After a PCIe reset a slot's descriptors waited for a doorbell that
-       need not come. The window entries, fence rows, hold slots and idle
+     - Descriptors waited for a doorbell that the host had taken back, after
+       a PCIe reset or after a record that moved the producer index back
+       behind them. The window entries, fence rows, hold slots and idle
        condition that they held stopped any packet at the head of the input
        buffer that needed one of them, so a disable standing behind that
        packet, behind any number of packets (thirteen in the hold-slot
        case), never reached P1, and the input stopped for good.
      - high
-     - A PCIe reset marks every slot stale until its next doorbell record.
-       The descriptors of a stale slot leave at once with ``S[120]`` set, as
-       for a disabled slot, judged only after the slot has taken no
+     - A PCIe reset marks every slot stale until its next doorbell record,
+       and the descriptors of a stale slot leave at once with ``S[120]``
+       set, as for a disabled slot. A record that moves the producer index
+       back, or the first record after a reset, takes the doorbell back from
+       the descriptors sent before it, and those it does not cover leave in
+       the same way. Both are judged only after the slot has taken no
        descriptor for three cycles. A disable never waits.
      - ``+test=disable_behind_window``, ``+test=disable_behind_hold``,
        ``+test=disable_behind_fence`` and ``+test=disable_behind_idle``
-       (one for each resource), ``+test=review_slots`` (PCIe reset, then
-       slot disabled while holding descriptors),
-       ``test_disable_releases_unrung_slot``
+       (one for each resource after a PCIe reset), the
+       ``+test=withdrawn_*`` tests (one for each resource after a record
+       moved back, and one with four packets ahead of the disable),
+       ``+test=review_slots`` (PCIe reset, then slot disabled while holding
+       descriptors), ``test_disable_releases_unrung_slot`` and the model
+       tests of withdrawn doorbells
    * - C3
      - The fence dropped at release, so the refetch could reach memory before
        the execution engine had carried out the invalidate, and the old

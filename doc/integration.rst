@@ -12,8 +12,8 @@ The views and their figures below come from runs record r41, the RTL of
 commit 5a27c47 with the hold macros in one column, routed and taken through
 three rounds of the ECO stage and their threshold swaps. The few figures
 that r41 has not measured name their own run. That layout is **not signed
-off**, and it predates both the release rule for stale slots and the
-derates of the current constraints (see `Aging`_). Under the former
+off**, and it predates the release rules for stale slots and withdrawn doorbells
+and the derates of the current constraints (see `Aging`_). Under the former
 derates the sign-off command's slack check passes on it in both modes at
 every corner (setup +8.2 ps and hold +0.3 ps at worst), but its electrical
 check finds 20 pins over the 75 ps transition limit at SS and 2 at TT, and
@@ -618,9 +618,11 @@ on ``db_`` before the descriptor is presented on ``din_``. The block compares
 the producer index only to catch a descriptor that overtakes its doorbell
 through the crossing FIFO. A descriptor whose doorbell was never sent stays
 in the block and holds its window entries, so the compare is not flow
-control. After a PCIe reset such a descriptor is released with ``S[120]``
-set instead, and the same order keeps a descriptor that follows its record
-from being taken as stale (Aflao-KPF interface, section Release).
+control. A descriptor whose doorbell the host takes back, by a PCIe reset or
+by a record that moves the producer index back behind it, is released with
+``S[120]`` set instead, and the same order keeps a descriptor that follows
+its record from being taken as stale or withdrawn (Aflao-KPF interface,
+section Release).
 
 The fetch partner must keep the ordering rule of a local invalidate
 (Aflao-KPF design review, case C3). Once a LOCAL_INV has left on ``dout_``,

@@ -405,6 +405,23 @@ descriptor only after its doorbell record has been sent, so the comparison is
 a consistency gate and not flow control. After a reset of either domain the
 host must ring every active slot again.
 
+A record that moves the producer index of a valid slot back takes the
+doorbell back from every descriptor of the slot that was transferred on
+``din_`` before it, and so does the first record of a slot after a reset of
+either domain. Each of these descriptors that the producer index in force
+does not cover leaves in order, without waiting for its keys or a new
+doorbell, with ``S[120]`` set and all SGE fields zero, as for a disabled
+slot. The block judges this only once the slot has accepted no descriptor
+for three ``core_clk`` cycles. A descriptor transferred on ``din_`` before
+the record's transfer on ``db_`` counts as sent before the record, one
+transferred four or more ``core_clk`` cycles after it does not, and in
+between either is free. A descriptor that was ready for release when the
+record reached the slot table may already have been picked, and then leaves
+normally. A descriptor sent after the record waits for its doorbell as
+usual. If a later record covers a descriptor again while it is
+still held, the descriptor either leaves with ``S[120]`` set or waits for
+its keys, and which of the two happens is free.
+
 A PCIe reset marks every slot stale, and a slot stays stale until its next
 record reaches the slot table. A core reset clears the marks, and after a
 core reset alone a descriptor that outruns the first record of its slot waits
@@ -501,10 +518,16 @@ buffer is full, so one packet behind a waiting one is taken on ``din_``
 before the input stops.
 
 A disable reaches the block whatever stands ahead of it in the ``din_``
-stream. After a PCIe reset no descriptor waits for a doorbell, because the
-descriptors of stale slots leave at once (see `Release`_). Every window
-entry, fence row and hold slot that a packet ahead of the disable waits for
-is therefore freed, and a write ahead of it that waits for idle passes.
+stream. No descriptor waits for a doorbell that the host has taken back:
+after a PCIe reset the descriptors of stale slots leave at once, and a record
+that moves the producer index back releases the descriptors sent before it
+that it does not cover (see `Release`_). Every window entry, fence row and
+hold slot that a packet ahead of the disable waits for is therefore freed
+once the fetch partner has answered its reads, and a write ahead of it that
+waits for idle passes. This holds as long as upstream keeps the rule of
+`Release`_ and sends every descriptor after its doorbell record. A
+descriptor sent with no record that covers it waits for one, and keeps its
+window entries, fence row and hold slot meanwhile.
 
 Slot disable
 ~~~~~~~~~~~~

@@ -368,12 +368,24 @@ sets them again. The release queue of an enabled stale slot counts each of
 its descriptors as ready, without contexts or doorbell, and each leaves in
 order with ``S[120]`` set and all SGE fields zero, as for a disabled slot.
 P1 does not read the stale bit, so the keys of such a descriptor are looked
-up as usual. After a PCIe reset no descriptor therefore holds a window
-entry, fence row or hold slot, or keeps the block from idle, while it waits
-for a doorbell.
+up as usual.
 
-A queue judges its stale bit only once it has taken no descriptor for a few
-cycles, because a record sent ahead of a descriptor can still be in the FIFO
+A record that moves a slot's producer index back takes the doorbell back from
+the descriptors of the slot that were sent before it, and so does the first
+record of a slot after a reset. The scanner notes each descriptor as it is
+taken on ``din_``, and each release queue counts its outstanding descriptors,
+from that note to the pick. Such a record copies the count into a withdrawn
+count, which each pick of the queue lowers, so the withdrawn descriptors are
+the oldest ones of the queue. A withdrawn descriptor at either of the first
+two places of its queue that the producer index does not cover counts as
+ready, without contexts or doorbell, and leaves with ``S[120]`` set and all
+SGE fields zero. A descriptor sent after the record is not withdrawn and
+waits for its doorbell. No descriptor therefore holds a window entry, fence
+row or hold slot, or keeps the block from idle, while it waits for a
+doorbell that the host has taken back, after a PCIe reset or without one.
+
+A queue judges its stale bit and its withdrawn count only once it has taken
+no descriptor for a few cycles, because a record sent ahead of a descriptor can still be in the FIFO
 when the descriptor reaches its queue. That judgement comes later after the
 descriptor's acceptance than the record can take to reach the slot table, so
 a descriptor sent after its record is never taken as stale. The quiet time
@@ -399,8 +411,9 @@ the same way. Window entries of released descriptors stay allocated until
 their reads return. The write does not wait, because it is how the host
 releases descriptors whose doorbell it will not send, and a waiting write
 would stop the whole input stream behind it. A disable reaches P1 whatever
-stands ahead of it, because after a PCIe reset no descriptor waits for a
-doorbell (see `Doorbells`_).
+stands ahead of it, because no descriptor waits for a doorbell that the host
+has taken back (see `Doorbells`_), as long as upstream sends each descriptor
+after its doorbell record.
 
 Resets
 ------

@@ -126,7 +126,9 @@ class Held:
         self.sges = []
         self.disabled = "never" if enabled else "must"
         self.stale = "must" if stale else "never"
+        self.withdrawn = "never"
         self.rung_at_reset = False
+        self.rung_at_withdrawal = False
         self.drop_epoch = None
 
 
@@ -157,7 +159,7 @@ class KpfModel:
         # descriptor may already be past the pick
         for queue in self.queues:
             for item in queue:
-                item.rung_at_reset = item.rung_at_reset or self.doorbell_passes(item)
+                item.rung_at_reset = self.rung(item)
                 item.stale = "may" if item.rung_at_reset else "must"
 
         self.producers = [[] for _ in range(QUEUES)]
@@ -167,7 +169,27 @@ class KpfModel:
 
     def doorbell(self, record):
         slot = bits(record, 0, 5)
-        self.producers[slot].append(bits(record, 16, 16))
+        producer = bits(record, 16, 16)
+        producers = self.producers[slot]
+        queue = self.queues[slot]
+
+        # Withdraw the doorbell from held descriptors on a move back or on the
+        # first record of the slot. The replaced index no longer counts, but a
+        # descriptor it covered may already be past the pick.
+        withdraw = not producers or 1 <= (producers[-1] - producer) & MASK16 <= 0x7FFF
+        if withdraw:
+            for item in queue:
+                item.rung_at_withdrawal = self.rung(item)
+            self.producers[slot] = []
+        self.producers[slot].append(producer)
+
+        # Judge held descriptors against the new index
+        for item in queue:
+            covered = self.doorbell_passes(item)
+            if withdraw and not covered:
+                item.withdrawn = "may" if item.rung_at_withdrawal else "must"
+            elif covered and item.withdrawn == "must":
+                item.withdrawn = "may"
 
         # Allow either form for held descriptors of a stale slot
         if self.slot_stale[slot]:
@@ -217,18 +239,21 @@ class KpfModel:
             self.slot_enable[slot] = enable
 
             # Allow either form for held descriptors, since some may be past the
-            # pick. A descriptor still marked stale can only have been picked
-            # with S[120].
+            # pick. A descriptor still marked stale or withdrawn can only have
+            # been picked with S[120].
             if not enable:
                 for item in self.queues[slot]:
                     if item.disabled == "never":
-                        item.disabled = "must" if item.stale == "must" else "may"
+                        item.disabled = "must" if "must" in (item.stale, item.withdrawn) else "may"
 
     # Allowed outputs
 
     def doorbell_passes(self, item):
         distances = [(producer - item.wqe) & MASK16 for producer in self.producers[item.slot]]
         return any(1 <= distance <= 0x7FFF for distance in distances)
+
+    def rung(self, item):
+        return item.rung_at_reset or item.rung_at_withdrawal or self.doorbell_passes(item)
 
     def contexts(self, item, lkey, fence):
         translate, key_table_base, page_table_base = item.regs
@@ -256,11 +281,10 @@ class KpfModel:
 
     def allowed(self, item):
         outputs = set()
-        if item.disabled != "never" or item.stale != "never":
+        marks = (item.disabled, item.stale, item.withdrawn)
+        if any(mark != "never" for mark in marks):
             outputs.add(item.data | 1 << (SIDECAR_LSB + SIDECAR_DISABLED))
-        if "must" in (item.disabled, item.stale):
-            return outputs
-        if not (item.rung_at_reset or self.doorbell_passes(item)):
+        if "must" in marks or not self.rung(item):
             return outputs
 
         choices = []
@@ -312,12 +336,13 @@ class KpfModel:
         queue.pop(0)
 
         # Narrow the choices of later descriptors. A descriptor that was free to
-        # leave stale says nothing about the disable when it leaves with S[120].
+        # leave stale, or that was withdrawn, says nothing about the disable when
+        # it leaves with S[120].
         # One that leaves normally, and was not ready at a PCIe reset, shows that
         # its slot had been rung when it was picked.
         disabled = bits(dout, SIDECAR_LSB + SIDECAR_DISABLED, 1)
         for later in queue:
-            if disabled and item.stale != "may" and later.disabled == "may":
+            if disabled and item.stale != "may" and item.withdrawn == "never" and later.disabled == "may":
                 later.disabled = "must"
             if disabled and self.slot_stale[slot] and later.stale == "may":
                 later.stale = "must"

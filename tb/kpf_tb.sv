@@ -1761,10 +1761,7 @@ module kpf_tb;
     logic [23:0] keys [WINDOW_ENTRIES];
     logic [15:0] stale[$];
     logic [15:0] normal[$];
-    logic [15:0] probe[$];
     longint reset_at;
-    int id;
-    int waited;
     bench.build_pools();
     configure('0, '0, 1'b0, 32'h0000_0007);
     ring_ahead(32'h0000_0007);
@@ -1809,13 +1806,21 @@ module kpf_tb;
     expect_released(1, normal, 1'b0);
     expect_disabled(0);
 
-    // Bind every entry again with the reads held
-    // The slot-2 send behind them needs no entry, so it leaves only if all 27 were free.
+    expect_window_free();
+  endtask
+
+  // Bind every window entry again with the reads held
+  // The slot-2 send behind them needs no entry, so it leaves only if all 27 were free.
+  task automatic expect_window_free();
+    logic [23:0] keys [WINDOW_ENTRIES];
+    logic [15:0] normal[$];
+    logic [15:0] probe[$];
+    int id;
+    int waited;
     bench.note($sformatf("%0d slot-1 sends with %0d new keys, reads held, then a slot-2 send without SGEs", WAITING_LIMIT,
                          WINDOW_ENTRIES));
     ring(2, bench.pi_rung[2]);
     wait_doorbells();
-    normal.delete();
     for (int i = 0; i < WINDOW_ENTRIES; i++) begin
       keys[i] = bench.fresh_key();
       hold_read(keys[i]);
@@ -2005,19 +2010,26 @@ module kpf_tb;
     drain(2000, "base restored");
   endtask
 
-  // Present a send on a stale slot and place the slot's record a set time after the send's transfer
+  // Present a send and place its slot's record a set time after the send's transfer
+  // The slot is stale by default. Otherwise it is rung five past the send first, so that the record moves its index back.
   task automatic record_after_send(input int slot, input real offset, input logic [23:0] keys [3], output int id,
-                                   output real measured);
+                                   output real measured, input bit stale = 1'b1, input logic [15:0] step = 16'd1);
     realtime core_edge;
     realtime pcie_edge;
     realtime send_edge;
     logic [15:0] wqe;
 
-    // Mark every slot stale
-    pcie_reset();
-    while (db_ready !== 1'b1)
-      cycles(1);
-    cycles(2);
+    // Mark every slot stale, or ring the slot ahead
+    if (stale) begin
+      pcie_reset();
+      while (db_ready !== 1'b1)
+        cycles(1);
+      cycles(2);
+    end else begin
+      ring(slot, bench.wqe_next[slot] + 16'd5);
+      wait_doorbells();
+      cycles(10);
+    end
 
     // Choose the send's core edge and lengthen one pcie_clk cycle so that the record's edge trails it by the offset
     // The clocks are asynchronous, so one longer pcie_clk cycle is a legal way to move its edges.
@@ -2032,7 +2044,7 @@ module kpf_tb;
     pcie_stretch = send_edge + offset - pcie_edge - 2.0 * bench.pcie_period;
 
     // Ring now so that the record goes out at the second pcie_clk edge, and queue the send 1.5 cycles ahead of its edge
-    ring(slot, bench.wqe_next[slot] + 16'd1);
+    ring(slot, bench.wqe_next[slot] + step);
     #(send_edge - 1.5 * bench.core_period - $realtime);
     wqe = bench.wqe_next[slot];
     put(bench.make_send(slot, 3, keys[0], keys[1], keys[2]));
@@ -2291,14 +2303,23 @@ module kpf_tb;
   endtask
 
   // Directed: records that move a slot's producer index back
-  // The test makes no count of its own. The scoreboard judges every release
-  // against the producer index in force, so an early one fails there.
+  // The scoreboard judges every release against the producer index in force,
+  // so an early one fails there.
   task automatic test_doorbell_moved_back();
     logic [23:0] hits [3];
     logic [15:0] back [3];
     logic [15:0] wqes [SLOTS][$];
+    logic [15:0] flagged[$];
+    logic [15:0] wqe;
     logic [23:0] key;
+    real nearest;
+    real farthest;
+    real after;
+    real measured;
+    int early;
+    int waited;
     int slot;
+    int id;
     int errors_before;
     configure('0, '0, 1'b0, 32'h0000_0F00);
     put(bench.make_flush());
@@ -2333,35 +2354,300 @@ module kpf_tb;
     wait_accepted(500);
     cycles(100);
     bench.note($sformatf("%0d of 3 sends held behind the moved-back producer indices, ringing again", bench.in_flight));
+    if (bench.in_flight != 3)
+      bench.fail($sformatf("%0d of 3 sends sent after a record that does not cover them held", bench.in_flight));
     for (int i = 0; i < 3; i++)
       ring(8 + i, bench.wqe_next[8 + i]);
     drain(1000, "sends behind a moved-back producer index");
+    for (int s = 8; s < 11; s++)
+      expect_released(s, wqes[s], 1'b0, 1'b1);
+    if (bench.errors == errors_before)
+      bench.note("every send left normally, none ahead of a producer index that admits it");
 
-    // Admit a send whose read is held, move the producer index back, then answer the read
+    // Admit a send whose read is held, then move the producer index back behind it
+    // The record takes the doorbell back, so the send must leave with S[120] before its read returns.
     slot = 11;
-    bench.note($sformatf("slot-%0d send admitted while its read is held, producer index moved back before the read returns", slot));
+    bench.note($sformatf("slot-%0d send admitted while its read is held, producer index moved back behind it", slot));
     ring(slot, bench.wqe_next[slot] + 16'd4);
     wait_doorbells();
     key = bench.fresh_key();
     hold_read(key);
-    wqes[slot].push_back(bench.wqe_next[slot]);
+    flagged.push_back(bench.wqe_next[slot]);
     put(bench.make_send(slot, 1, key, '0, '0));
     wait_accepted(500);
     cycles(20);
     ring(slot, bench.wqe_next[slot] - 16'd3);
+    @(db_transfer_event);
+    waited = 0;
+    while (bench.in_flight > 0 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (bench.in_flight > 0)
+      bench.fail($sformatf("slot-%0d send still held 100 cycles after a record that moved the producer index back behind it", slot));
+    else
+      bench.note($sformatf("slot-%0d send left %0d cycles after the record, its read still held", slot, waited));
+    answer_held();
+    drain(1000, "send whose doorbell a record took back");
+    expect_released(slot, flagged, 1'b1);
+
+    // Present a send 0 to 8 cycles after a record that moves the producer index back to its WQE index
+    // One taken four or more cycles after the record's transfer must wait for its doorbell. The
+    // scoreboard fails a release with S[120] there, and the test fails any release before the next record.
+    slot = 10;
+    for (int phase = 0; phase < 5; phase++) begin
+      nearest = 1000.0;
+      farthest = 0.0;
+      early = 0;
+      for (int offset = 0; offset <= 8; offset++) begin
+        ring(slot, bench.wqe_next[slot] + 16'd5);
+        wait_doorbells();
+        cycles(10);
+        do begin
+          @(posedge pcie_clk);
+          #(0.1);
+        end while (bench.pcie_cycle % 5 != phase);
+        ring(slot, bench.wqe_next[slot]);
+        @(db_transfer_event);
+        if (offset > 0) begin
+          repeat (offset) @(posedge core_clk);
+          #(0.1);
+        end
+        wqe = bench.wqe_next[slot];
+        put(bench.make_send(slot, 3, hits[offset % 3], hits[(offset + 1) % 3], hits[(offset + 2) % 3]));
+        wait_accepted(100);
+        cycles(40);
+        id = find_descriptor(slot, wqe);
+        if (id < 0) begin
+          bench.fail($sformatf("slot-%0d send presented %0d cycles after a record behind it never taken", slot, offset));
+        end else begin
+          after = (bench.descs[id].accepted_time - db_transfer_time) / bench.core_period;
+          if (after < nearest)
+            nearest = after;
+          if (after > farthest)
+            farthest = after;
+          if (bench.descs[id].released >= 0 && after >= real'(SENT_AFTER_CYCLES) - 0.001)
+            bench.fail($sformatf("slot-%0d send taken %0.2f cycles after a record behind it left before its doorbell", slot, after));
+          else if (bench.descs[id].released >= 0)
+            early++;
+        end
+        ring(slot, wqe + 16'd1);
+        drain(300, "send after a record that moved the producer index back");
+      end
+      bench.note($sformatf("PCIe edge phase %0d: nine sends taken %0.2f to %0.2f cycles after a record behind them, %0d withdrawn",
+                           phase, nearest, farthest, early));
+    end
+
+    // Place a record that moves the producer index back 0.05 to 1.25 ns after a send, in steps of 0.05 ns
+    // The send was transferred before the record, so it must leave with S[120] without another doorbell.
+    bench.note("25 sends, each with a record at its WQE index 0.05 to 1.25 ns after it");
+    errors_before = bench.errors;
+    for (int step = 1; step <= 25; step++) begin
+      slot = 8 + step % 4;
+      record_after_send(slot, 0.05 * real'(step), hits, id, measured, 1'b0, 16'd0);
+      if (id < 0 || bench.descs[id].released < 0)
+        bench.fail($sformatf("slot-%0d send with a record behind it %0.2f ns later never left", slot, measured));
+      else if (bench.descs[id].sidecar != 128'h1 << 120)
+        bench.fail($sformatf("slot-%0d send with a record behind it %0.2f ns later left with sidecar %h, expected S[120] alone",
+                             slot, measured, bench.descs[id].sidecar));
+    end
+    if (bench.errors == errors_before)
+      bench.note("every send left with S[120]");
+  endtask
+
+  // Restore the port knobs that an earlier test in the run may have changed
+  task automatic default_ports();
+    bench.din_gap_pct = 0;
+    bench.dout_ready_pct = 100;
+    bench.dout_toggle = 0;
+    bench.req_ready_pct = 100;
+    bench.rsp_gap_pct = 0;
+    bench.db_gap_pct = 0;
+    bench.delay_min = 8;
+    bench.delay_max = 40;
+  endtask
+
+  // Directed: disable behind packets that wait on slot-0 descriptors whose doorbell a record took back
+  // Slot 0 is rung 300 past its next WQE index, takes the descriptors of the case and is then rung at
+  // that index, behind all of them. They must leave with S[120] and free what the packets ahead of the
+  // disable wait for, without a new doorbell.
+  task automatic withdrawn_case(input string kind);
+    logic [23:0] keys [WINDOW_ENTRIES];
+    logic [23:0] key;
+    logic [63:0] base;
+    logic [15:0] first;
+    logic [15:0] withdrawn[$];
+    logic [15:0] normal[$];
+    longint record_at;
+    int count;
+    default_ports();
+    configure('0, '0, 1'b0, 32'h0000_0007);
+    put(bench.make_flush());
+    bench.build_pools();
+    ring_ahead(32'h0000_0007);
     wait_doorbells();
+    first = bench.wqe_next[0];
+    ring(0, first + 16'd300);
+    wait_doorbells();
+    cycles(10);
+
+    // Bind what the packets ahead of the disable will wait for
+    if (kind == "withdrawn_window" || kind == "withdrawn_several") begin
+      bench.note($sformatf("%0d slot-0 sends with %0d new keys, reads held", WAITING_LIMIT, WINDOW_ENTRIES));
+      for (int i = 0; i < WINDOW_ENTRIES; i++) begin
+        keys[i] = bench.fresh_key();
+        hold_read(keys[i]);
+      end
+      for (int i = 0; i < WAITING_LIMIT; i++) begin
+        withdrawn.push_back(bench.wqe_next[0]);
+        put(bench.make_send(0, 3, keys[3 * i], keys[3 * i + 1], keys[3 * i + 2]));
+      end
+    end else begin
+      count = kind == "withdrawn_hold" ? HOLD_SLOTS - 1 : kind == "withdrawn_fence" ? INV_LIMIT : 3;
+      bench.note($sformatf("slot-0 send with its read held, then %0d slot-0 %s", count,
+                           kind == "withdrawn_hold" ? string'("sends without SGEs") : string'("LOCAL_INVs")));
+      key = bench.fresh_key();
+      hold_read(key);
+      withdrawn.push_back(bench.wqe_next[0]);
+      put(bench.make_send(0, 1, key, '0, '0));
+      for (int i = 0; i < count; i++) begin
+        withdrawn.push_back(bench.wqe_next[0]);
+        if (kind == "withdrawn_hold")
+          put(bench.make_send(0, 0, '0, '0, '0));
+        else
+          put(bench.make_inv(0, bench.pool[i % 4][i / 4]));
+      end
+    end
+    wait_accepted(1000);
+    cycles(50);
+    if (bench.pending[0].size() != withdrawn.size())
+      bench.fail($sformatf("%0d slot-0 descriptors held before the record, expected %0d", bench.pending[0].size(), withdrawn.size()));
+    if (kind == "withdrawn_window" || kind == "withdrawn_several")
+      if (held_reads() != TAGS)
+        bench.fail($sformatf("%0d reads held, expected %0d", held_reads(), TAGS));
+    if (kind == "withdrawn_fence" && bench.inv_pending != INV_LIMIT)
+      bench.fail($sformatf("%0d LOCAL_INVs held, expected %0d", bench.inv_pending, INV_LIMIT));
+
+    // Move the producer index back behind every slot-0 descriptor and answer the reads 20 cycles later
+    bench.note($sformatf("slot-0 record at WQE %h, behind all %0d slot-0 descriptors", first, withdrawn.size()));
+    ring(0, first);
+    @(db_transfer_event);
+    record_at = bench.cycle;
+    cycles(20);
+    answer_held();
+
+    // Queue the packets that wait, the disable of slot 0 and a slot-1 send
+    if (kind == "withdrawn_idle") begin
+      base = 64'h0000_0006_0000_0000;
+      bench.note($sformatf("KEY_TABLE_BASE %h, disable of slot 0, slot-1 send", base));
+      bench.plan_key_base = base;
+      put(bench.make_write(REG_KEY_TABLE_BASE, base));
+    end else if (kind == "withdrawn_fence") begin
+      bench.note("slot-1 LOCAL_INV, disable of slot 0, slot-1 send");
+      normal.push_back(bench.wqe_next[1]);
+      put(bench.make_inv(1, bench.pool[0][10]));
+    end else if (kind == "withdrawn_hold") begin
+      bench.note("slot-1 send, disable of slot 0, slot-1 send");
+      normal.push_back(bench.wqe_next[1]);
+      put(bench.make_send(1, 3, bench.hot_key(), bench.hot_key(), bench.hot_key()));
+    end else begin
+      count = kind == "withdrawn_several" ? 4 : 1;
+      bench.note($sformatf("%0d slot-1 send(s) with a new key, disable of slot 0, slot-1 send", count));
+      for (int i = 0; i < count; i++) begin
+        normal.push_back(bench.wqe_next[1]);
+        put(bench.make_send(1, 1, bench.fresh_key(), '0, '0));
+      end
+    end
+    put(bench.make_write(REG_SLOT_CONFIG, 64'h0));
+    key = bench.fresh_key();
+    normal.push_back(bench.wqe_next[1]);
+    put(bench.make_send(1, 1, key, '0, '0));
+    drain(3000 - int'(bench.cycle - record_at), "disable of slot 0 behind packets that wait on withdrawn descriptors");
+    bench.note($sformatf("drained %0d cycles after the record", bench.cycle - record_at));
+    expect_released(0, withdrawn, 1'b1);
+    expect_released(1, normal, 1'b0);
+    expect_disabled(0);
+
+    // Check the read behind the idle write, then restore the base and clear the cache
+    if (kind == "withdrawn_idle") begin
+      count = bench.request_count(1'b0, bench.context_address(base, key));
+      if (count != 1)
+        bench.fail($sformatf("key %h of the slot-1 send behind the KEY_TABLE_BASE write was read %0d times at the new base, expected once",
+                             key, count));
+      bench.plan_key_base = '0;
+      put(bench.make_write(REG_KEY_TABLE_BASE, '0));
+      put(bench.make_flush());
+      drain(2000, "base restored");
+    end
+    expect_window_free();
+  endtask
+
+  // Directed: the first record after a PCIe reset, behind descriptors held since before the reset
+  // The output is held across the reset, so most of the slot-0 descriptors are still queued when
+  // the record comes, and they must leave with S[120] once the output runs again.
+  task automatic test_withdrawn_reset();
+    logic [23:0] key;
+    logic [15:0] first;
+    logic [15:0] withdrawn[$];
+    logic [15:0] normal[$];
+    longint record_at;
+    default_ports();
+    configure('0, '0, 1'b0, 32'h0000_0003);
+    put(bench.make_flush());
+    bench.build_pools();
+    ring_ahead(32'h0000_0003);
+    wait_doorbells();
+    first = bench.wqe_next[0];
+    ring(0, first + 16'd300);
+    wait_doorbells();
+    cycles(10);
+
+    // Queue a slot-0 send with its read held and 23 slot-0 sends without SGEs behind it
+    bench.note("slot-0 send with its read held, then 23 slot-0 sends without SGEs");
+    key = bench.fresh_key();
+    hold_read(key);
+    withdrawn.push_back(bench.wqe_next[0]);
+    put(bench.make_send(0, 1, key, '0, '0));
+    for (int i = 0; i < 23; i++) begin
+      withdrawn.push_back(bench.wqe_next[0]);
+      put(bench.make_send(0, 0, '0, '0, '0));
+    end
+    wait_accepted(1000);
+    cycles(50);
+    if (bench.pending[0].size() != withdrawn.size())
+      bench.fail($sformatf("%0d slot-0 descriptors held before the PCIe reset, expected %0d", bench.pending[0].size(), withdrawn.size()));
+
+    // Hold the output, reset the PCIe side and ring slot 0 behind every descriptor
+    bench.dout_stall = 1'b1;
+    bench.note("dout_ready low, PCIe reset, then a slot-0 record behind all slot-0 descriptors");
+    pcie_reset();
+    while (db_ready !== 1'b1)
+      cycles(1);
+    ring(0, first);
+    @(db_transfer_event);
+    record_at = bench.cycle;
+    bench.note($sformatf("%0d slot-0 descriptors held at the record, the output buffer takes five", bench.pending[0].size()));
+    if (bench.pending[0].size() != withdrawn.size())
+      bench.fail($sformatf("%0d slot-0 descriptors held at the first record after the PCIe reset, expected all %0d behind dout_ready low",
+                           bench.pending[0].size(), withdrawn.size()));
     cycles(20);
     answer_held();
     cycles(100);
-    bench.note($sformatf("read answered, %0d send(s) held, ringing again", bench.in_flight));
-    ring(slot, bench.wqe_next[slot]);
-    drain(1000, "send whose read returned after the producer index moved back");
+    bench.dout_stall = 1'b0;
 
-    // Check that every send left normally and in order
-    for (int s = 8; s < 12; s++)
-      expect_released(s, wqes[s], 1'b0, 1'b1);
-    if (bench.errors == errors_before)
-      bench.note("every send left normally, none ahead of a producer index that admits it");
+    // Let every slot-0 descriptor leave without a new doorbell
+    drain(3000 - int'(bench.cycle - record_at), "slot-0 descriptors behind the first record after a PCIe reset");
+    bench.note($sformatf("drained %0d cycles after the record", bench.cycle - record_at));
+    expect_released(0, withdrawn, 1'b1);
+
+    // Ring slot 0 past its next send, which must leave normally
+    ring(0, bench.wqe_next[0] + 16'd1);
+    wait_doorbells();
+    cycles(10);
+    normal.push_back(bench.wqe_next[0]);
+    put(bench.make_send(0, 1, bench.hot_key(), '0, '0));
+    drain(500, "slot-0 send after a covering record");
+    expect_released(0, normal, 1'b0);
   endtask
 
   // Background traffic that keeps din_valid high
@@ -2622,8 +2908,16 @@ module kpf_tb;
           test_picked_at_reset();
         end
         "doorbell_moved_back": begin
-          bench.watchdog_cycles = bench.cycle + 5000;
+          bench.watchdog_cycles = bench.cycle + 20000;
           test_doorbell_moved_back();
+        end
+        "withdrawn_window", "withdrawn_hold", "withdrawn_fence", "withdrawn_idle", "withdrawn_several": begin
+          bench.watchdog_cycles = bench.cycle + 10000;
+          withdrawn_case(tests[t]);
+        end
+        "withdrawn_reset": begin
+          bench.watchdog_cycles = bench.cycle + 5000;
+          test_withdrawn_reset();
         end
         default: bench.fail($sformatf("unknown test %s", bench.test_name));
       endcase

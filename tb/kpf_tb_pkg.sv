@@ -24,6 +24,9 @@ package kpf_tb_pkg;
   // Core cycles from a record's transfer on db_ to its slot table write
   localparam int RECORD_LATENCY = 4;
 
+  // Core cycles after a record's transfer on db_ from which a descriptor counts as sent after it
+  localparam int SENT_AFTER_CYCLES = 4;
+
   typedef logic [511:0] packet_t;
 
   localparam logic [15:0] PD_COMMON = 16'h5A3C;
@@ -768,6 +771,44 @@ package kpf_tb_pkg;
       return found;
     endfunction
 
+    // Record that took the doorbell back from a descriptor, with an index in force after it that leaves the descriptor out
+    // A record withdraws when it moves the producer index back or is the first of its slot since a reset. It
+    // takes a descriptor along if the descriptor's transfer on din came less than four cycles after its own on
+    // db, and 0.5 ps covers the rounding of the two edge times.
+    function bit withdrawn_uncovered(input desc_t d, input longint at);
+      real cleared;
+      bit withdraws;
+      logic [15:0] back;
+      logic [15:0] distance;
+      for (int i = 0; i < db_log_time[d.slot].size(); i++) begin
+        if (db_log_cycle[d.slot][i] >= at)
+          break;
+        if (d.accepted_time >= db_log_time[d.slot][i] + real'(SENT_AFTER_CYCLES) * core_period - 0.0005)
+          continue;
+
+        // Check that the record withdraws
+        cleared = -1.0;
+        foreach (reset_times[r])
+          if (reset_times[r] < db_log_time[d.slot][i])
+            cleared = reset_times[r];
+        withdraws = i == 0 || db_log_time[d.slot][i - 1] <= cleared;
+        if (!withdraws) begin
+          back = db_log_pi[d.slot][i - 1] - db_log_pi[d.slot][i];
+          withdraws = back != 16'd0 && back < 16'h8000;
+        end
+        if (!withdraws)
+          continue;
+
+        // Look for a producer index from this record on that does not cover the descriptor
+        for (int j = i; j < db_log_time[d.slot].size() && db_log_cycle[d.slot][j] < at; j++) begin
+          distance = db_log_pi[d.slot][j] - d.wqe;
+          if (distance == 16'd0 || distance >= 16'h8000)
+            return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Log a response taken at the port
     function void on_response(input read_t read, input longint at);
       response_log[{read.kind, read.address}].push_back(at);
@@ -947,16 +988,18 @@ package kpf_tb_pkg;
       longint arrived;
       d = descs[id];
 
-      // Released for a disabled or stale slot
+      // Released for a disabled or stale slot, or for a doorbell taken back
       if (sidecar[120]) begin
         total_disabled++;
         record_time = record_in_time(d.slot, d.accepted_time);
-        if (d.enabled && !d.may_disable && !stale_between(d.slot, d.accepted, at))
-          fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled and not stale from its acceptance at cycle %0d",
-                         d.slot, d.wqe, d.accepted));
-        else if (d.enabled && !d.may_disable && record_time >= 0.0)
-          fail($sformatf("slot %0d WQE %h released with S[120] although its slot's record was transferred on db at %0.3f ns, %0.3f ns after the descriptor on din at %0.3f ns (cycle %0d)",
-                         d.slot, d.wqe, record_time, record_time - d.accepted_time, d.accepted_time, d.accepted));
+        if (d.enabled && !d.may_disable && !withdrawn_uncovered(d, at)) begin
+          if (!stale_between(d.slot, d.accepted, at))
+            fail($sformatf("slot %0d WQE %h released with S[120] although its slot was enabled and not stale from its acceptance at cycle %0d, and no record withdrew its doorbell without covering it",
+                           d.slot, d.wqe, d.accepted));
+          else if (record_time >= 0.0)
+            fail($sformatf("slot %0d WQE %h released with S[120] although its slot's record was transferred on db at %0.3f ns, %0.3f ns after the descriptor on din at %0.3f ns (cycle %0d), and no record withdrew its doorbell without covering it",
+                           d.slot, d.wqe, record_time, record_time - d.accepted_time, d.accepted_time, d.accepted));
+        end
 
         // Drop the marks behind a stale release, which shows that none of them was picked
         if (d.enabled && !d.may_disable)

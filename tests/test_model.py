@@ -358,6 +358,92 @@ def test_disabled_after_reset():
     assert model.fetch_addresses() == set()
 
 
+# Withdrawn doorbell
+
+def test_send_held_behind_moved_back_record_leaves_disabled():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0010))
+    held = send(3, 0x0010, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(held)
+    assert sidecars(model, 3) == [[]]
+
+    model.doorbell(doorbell_record(3, 0x000C))
+    assert model.expected() == {3: [{held | DISABLED_BIT}]}
+    assert model.fetch_addresses() == {("context", 0x1000_1230)}
+    with pytest.raises(ModelError, match="sidecar 0x100f"):
+        model.release(held | 0x100F << 512)
+    model.release(held | DISABLED_BIT)
+    assert model.expected() == {}
+
+
+def test_descriptor_accepted_after_moved_back_record_waits_for_doorbell():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0010))
+    held = send(3, 0x0010, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(held)
+    model.doorbell(doorbell_record(3, 0x000C))
+    late = send(3, 0x000C, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(late)
+    assert sidecars(model, 3) == [[1 << 120], []]
+
+    model.doorbell(doorbell_record(3, 0x000D))
+    assert model.expected() == {3: [{held | DISABLED_BIT}, {late | 0x100F << 512}]}
+    model.release(held | DISABLED_BIT)
+    model.release(late | 0x100F << 512)
+
+
+def test_partial_move_back_withdraws_only_uncovered_descriptors():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0104))
+    held = [send(3, 0x0100 + n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(9)]
+    for data in held:
+        model.accept(data)
+    assert sidecars(model, 3) == [[0x100F]] * 4 + [[]] * 5
+
+    # Allow either form for W+3, which the replaced index covered
+    model.doorbell(doorbell_record(3, 0x0103))
+    assert sidecars(model, 3) == [[0x100F]] * 3 + [[0x100F, 1 << 120]] + [[1 << 120]] * 5
+    with pytest.raises(ModelError, match=r"allowed \['0x100f'\]"):
+        model.release(held[0] | DISABLED_BIT)
+    for data in held[:3]:
+        model.release(data | 0x100F << 512)
+    for data in held[3:]:
+        model.release(data | DISABLED_BIT)
+    assert model.expected() == {}
+
+
+def test_covering_record_after_move_back_allows_either():
+    model = contiguous_model()
+    model.doorbell(doorbell_record(3, 0x0010))
+    held = [send(3, 0x0010 + n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(2)]
+    for data in held:
+        model.accept(data)
+    model.doorbell(doorbell_record(3, 0x000C))
+    assert sidecars(model, 3) == [[1 << 120]] * 2
+
+    model.doorbell(doorbell_record(3, 0x0012))
+    assert sidecars(model, 3) == [[0x100F, 1 << 120]] * 2
+    model.release(held[0] | DISABLED_BIT)
+    model.release(held[1] | 0x100F << 512)
+    assert model.expected() == {}
+
+
+def test_first_record_after_core_reset_withdraws_uncovered_descriptors():
+    model = contiguous_model()
+    model.core_reset()
+    model.accept(register_write(0x00, KEY_TABLE_BASE))
+    model.accept(slot_config(3, PD))
+    held = [send(3, 0x9C60 + n, [(0x100, LKEY, 0x7F00_0000_1100)]) for n in range(2)]
+    for data in held:
+        model.accept(data)
+    assert sidecars(model, 3) == [[], []]
+
+    model.doorbell(doorbell_record(3, 0x9C61))
+    assert model.expected() == {3: [{held[0] | 0x100F << 512}, {held[1] | DISABLED_BIT}]}
+    model.release(held[0] | 0x100F << 512)
+    model.release(held[1] | DISABLED_BIT)
+
+
 # Order
 
 def test_order_within_slot():
@@ -562,6 +648,105 @@ def test_disable_after_pcie_reset_behind_write_waiting_for_idle():
     model.accept(waiting)
     model.doorbell(doorbell_record(1, 0x0002))
     model.accept(first)
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}], 1: [{first | 0x100F << 512}]}
+
+    model.release(waiting | DISABLED_BIT)
+    model.release(first | 0x100F << 512)
+    model.accept(register_write(0x02, 0))
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{second | 0x100F << 512}]}
+    model.release(second | 0x100F << 512)
+
+
+# Disable after a moved-back record
+
+def withdrawn_model():
+    model = contiguous_model({CONTEXT_ADDRESS: GOOD_CONTEXT, OTHER_ADDRESS: GOOD_CONTEXT}, slots=(0, 1))
+    model.doorbell(doorbell_record(0, 0x0005))
+    return model
+
+
+def test_disable_after_move_back_behind_window_entry():
+    model = withdrawn_model()
+    waiting = send(0, 0x0005, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(waiting)
+    assert sidecars(model, 0) == [[]]
+
+    model.doorbell(doorbell_record(0, 0x0003))
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}]}
+
+    model.release(waiting | DISABLED_BIT)
+    first = send(1, 0x0000, [(0x100, OTHER_LKEY, 0x7F00_0000_1100)])
+    second = send(1, 0x0001, [(0x100, OTHER_LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first | 0x100F << 512}, {second | 0x100F << 512}]}
+    model.release(first | 0x100F << 512)
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_move_back_behind_fence_row():
+    model = withdrawn_model()
+    waiting = descriptor(OP_LOCAL_INV, 0, 0x0005, invalidate_key=LKEY)
+    model.accept(waiting)
+    assert sidecars(model, 0) == [[]]
+
+    model.doorbell(doorbell_record(0, 0x0003))
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{waiting | DISABLED_BIT}]}
+
+    model.release(waiting | DISABLED_BIT)
+    first = descriptor(OP_LOCAL_INV, 1, 0x0000, invalidate_key=OTHER_LKEY)
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first}, {second | 0x100F << 512}]}
+    model.release(first, writes={OTHER_ADDRESS: CLEARED_CONTEXT})
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_move_back_behind_hold_slot():
+    model = withdrawn_model()
+    waiting = [send(0, 0x0005 + n, []) for n in range(2)]
+    for data in waiting:
+        model.accept(data)
+    assert sidecars(model, 0) == [[], []]
+
+    model.doorbell(doorbell_record(0, 0x0003))
+    model.doorbell(doorbell_record(1, 0x0002))
+    assert model.expected() == {0: [{data | DISABLED_BIT} for data in waiting]}
+
+    for data in waiting:
+        model.release(data | DISABLED_BIT)
+    first = send(1, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    second = send(1, 0x0001, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(first)
+    model.accept(slot_config(0, PD, enable=False))
+    model.accept(second)
+
+    assert model.expected() == {1: [{first | 0x100F << 512}, {second | 0x100F << 512}]}
+    model.release(first | 0x100F << 512)
+    model.release(second | 0x100F << 512)
+
+
+def test_disable_after_move_back_behind_write_waiting_for_idle():
+    model = withdrawn_model()
+    waiting = send(0, 0x0005, [(0x100, LKEY, 0x7F00_0000_1100)])
+    first = send(1, 0x0000, [(0x100, LKEY, 0x7F00_0000_1100)])
+    model.accept(waiting)
+    model.doorbell(doorbell_record(1, 0x0002))
+    model.accept(first)
+    assert model.expected() == {0: [set()], 1: [{first | 0x100F << 512}]}
+
+    model.doorbell(doorbell_record(0, 0x0003))
     assert model.expected() == {0: [{waiting | DISABLED_BIT}], 1: [{first | 0x100F << 512}]}
 
     model.release(waiting | DISABLED_BIT)
