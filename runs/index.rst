@@ -439,3 +439,21 @@ and overflow are not measured before routing.
      - 0
      - 0 router violations, 3,667 nets left without a wire; sign-off ``drc`` passes, ``lvs`` and ``parasitics`` fail on the opens
      - 215,268 cells, 7.90 % SLVT; 89 slew pins at SS by the sign-off command; 26 clock pins over 45 ps at SS (worst 58.7 ps); register spread 76.4 ps at SS with the macro clock pins; trunk wire off M6 and M7 367.5 um
+   * - r44 withdrawn doorbells from synthesis (runs/r44_withdrawn_doorbells.rst)
+     - bc4f84b
+     - global route (detailed route not finished in its session)
+     - -38.9 ps at global route; -26.4 ps after the tree; +0.6 ps after placement
+     - -924.7 ps at global route
+     - -1.6 ps at global route (FF)
+     - 0
+     -
+     - 164,823 cells from synthesis, 28,008 flops, 17.7 % SLVT; 51.3 % effective utilization at the floorplan
+   * - r43e2 r43's first ECO round routed again (runs/r44_withdrawn_doorbells.rst)
+     - 179d2c8, r43's func-pass database, route pass of 74f8723
+     - ECO route pass
+     - not timed
+     - not timed
+     - not timed
+     - 
+     - 0 router violations, every signal net with a wire (r43e: 3,667 without)
+     - 94 minutes on 6 threads, peak 33.0 GB

@@ -16,30 +16,33 @@ hold pass, 3,667 nets without a wire), drawn with the `layout-picture`
 target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
 (magenta) and M7 (cyan). `runs/clocks.png` shows the clock tree of r41.
 
-The design is **not signed off**. Commit 179d2c8 changed the release of
-descriptors after a PCIe reset (every slot is stale until its next doorbell
-record, and a stale slot's descriptors leave at once with `S[120]` set, so
-that a slot disable reaches the block whatever stands ahead of it) and the
-derates of both SDCs (late cells 1.1025, the macros 1.21275 late and 0.855
-early, in place of 1.10, and 1.10 and 0.90). Run r43 takes that commit from
-synthesis and was routed in detail with no router violation. Taken straight
-to the final stage without the ECO rounds (r43n), it misses setup by 7.9 ps
-at SS and hold by 17.1 ps at FF by the sign-off command, with 4,500 pins
-over the slew limit at SS, misses of the kinds that the ECO rounds mend. Its
-register arrival spread, the macro clock pins now included, is 76.6 ps at
-SS (runs record r43). r43e takes r43 through one ECO round, its threshold
-swaps and the last hold pass (flow of commits ba23c44 to 7d2bb2f). The flow
-reads setup +10.6 ps at SS and hold +7.1 ps at FF on it, the sign-off
-command's `drc` passes, and its `slack` passes, but 3,667 signal nets have
-no wire, so its `parasitics` and `lvs` fail and the slack figures are not
-a sign-off: the nets of every cell that the round's design and func passes
-added got no guide from the incremental global route of the later route
-pass, and the detailed router counts no violation on a net it never
-routes. A check after every detailed route now stops the flow on such a net
-(runs record r43e). Unless a row names r43 or r43e, every routed figure
-below comes from the RTL of commit 5a27c47 under the former derates, and,
-since the macros have only typical views, the routed timing figures are
-estimates.
+The design is **not signed off**, and no layout of its current RTL has
+been routed. Commit bc4f84b changed the release of descriptors whose
+doorbell the host takes back: a record that moves a slot's producer index
+back, or a slot's first record after a reset, withdraws the doorbell from the
+descriptors sent before it, and those that the index in force does not
+cover leave at once with `S[120]` set. Together with the stale slots of a
+PCIe reset (commit 179d2c8), this lets a slot disable reach the block
+whatever stands ahead of it in the `din_` stream. The RTL of bc4f84b passes
+the testbench (16 of 16 items, among them one test for each resource that
+such descriptors hold, and one with four packets ahead of the disable),
+coverage (907 of 907 lines, 366 of 366 branches) and the mutants (29 of 30,
+20 of 20). Run r44 takes it from synthesis on 8 threads (runs record r44)
+and has not reached the ECO stage.
+
+The last layout taken to the end, r43e (RTL of 179d2c8 through one ECO
+round, its threshold swaps and the last hold pass), left 3,667 signal nets
+without a wire, so the sign-off command's `parasitics` and `lvs` failed on
+it while its `slack` and `drc` passed. The ECO route pass had run the global
+router's incremental mode in a session without a global route of its own
+in memory, where it routes nothing, and the nets of every cell that the
+round's design and func passes had added got no guide. The route pass and
+the last hold pass now route every net globally and plan the clock trunks
+again before the detailed route, and a check stops the flow on an unrouted
+net without guides (commit 74f8723, runs record r44). Unless a row names
+r43, r43e or r44, every routed figure below comes from the RTL of commit
+5a27c47 under the former derates, and, since the macros have only typical
+views, the routed timing figures are estimates.
 
 Besides r43, five layouts have been routed in detail:
 the frozen RTL of commit e45d9f1 (runs record r10, with the sign-off
@@ -68,7 +71,8 @@ RTL freeze, 308.016 x 257.040 um (core 303.696 x 252.720 um).
 ## Targets and results
 
 Each row names the run and commit that made it. Placement, tree and
-global-route figures come from r43 (RTL and constraints of commit 179d2c8,
+global-route figures come from r44 (RTL of commit bc4f84b, from a clean
+build folder on 8 threads), r43 (RTL and constraints of commit 179d2c8,
 flow of the same commit, from a clean build folder on 8 threads), r36 (RTL of commit 5a27c47, tree stage of
 commit ff19624, routing stage of commit e27204f, built from a clean
 `build/` on 8 threads) and from r37 and r38b (the same RTL placed again
@@ -88,13 +92,13 @@ sign-off run (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`, RTL of 179d2c8 with the bench of 9441ea0 (and r21) |
+| Hit throughput | at least 100 % | 100 % | `make bench`, `+test=hit_rate`, RTL of bc4f84b with the bench of 597f3d2 (and r21) |
 | Hit latency | at most 13 cycles | 10 cycles | same |
-| Cells | 150,000 planned (early estimate 50,000); sign-off allows 1.5 times | 158,455 with buffers and ties, 27,458 flops, 17.3 % SLVT (179d2c8, r43; the sign-off command's `size` passes); 155,504 with buffers and ties, 27,154 flops, 17.3 % SLVT (542f1ef); 156,732 and 27,298 flops (5a27c47) | `make synth`, r43, r32 and r35 |
-| Utilization at the floorplan | 48 % | 50.3 % with the hold column (r37), 49.9 % with the back-to-back group (5a27c47) and 49.8 % (542f1ef), in the outline fixed at freeze, listed as a miss by the floorplan check | `make floorplan` and `make check-floorplan`, r37, r35 and r32 |
+| Cells | 150,000 planned (early estimate 50,000); sign-off allows 1.5 times | 164,823 with buffers and ties, 28,008 flops, 17.7 % SLVT (bc4f84b, r44); 158,455 with buffers and ties, 27,458 flops, 17.3 % SLVT (179d2c8, r43; the sign-off command's `size` passes); 155,504 with buffers and ties, 27,154 flops, 17.3 % SLVT (542f1ef); 156,732 and 27,298 flops (5a27c47) | `make synth`, r44, r43, r32 and r35 |
+| Utilization at the floorplan | 48 % | 51.3 % (bc4f84b, r44), 50.2 % (179d2c8, r43), 50.3 % with the hold column (r37), 49.9 % with the back-to-back group (5a27c47) and 49.8 % (542f1ef), in the outline fixed at freeze, listed as a miss by the floorplan check | `make floorplan` and `make check-floorplan`, r44, r43, r37, r35 and r32 |
 | Aspect ratio | 1.2:1 | 1.2:1 | same |
 | Die area | at most 79,173 um2, the outline fixed at RTL freeze | 79,172.4 um2 (308.016 x 257.040 um) | `make floorplan`, r15 |
-| Setup at SS, placed, aged | 0 ps slack | +35.0 ps after global placement, +30.4 ps after detailed placement, new derates (r43); +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r43, r36 and r37 |
+| Setup at SS, placed, aged | 0 ps slack | -3.2 ps (TNS -6.0 ps) after global placement, +0.6 ps after detailed placement (bc4f84b, r44); +35.0 ps after global placement, +30.4 ps after detailed placement, new derates (r43); +65.0 ps after global placement, +46.0 ps after detailed placement (r36); -6.2 ps and +4.6 ps with the hold column (r37) | `make place`, r44, r43, r36 and r37 |
 | Setup / hold after the tree | 0 ps | -17.2 ps, TNS -63.1 ps / +4.9 ps at FF after the func hold pass, +5.0 ps after the shift hold pass, new derates (r43); -9.6 ps, TNS -0.01 ns / +4.6 ps at FF after the func hold pass, +4.8 ps after the shift hold pass (r36); -40.2 ps, TNS -3.11 ns / +4.6 ps and +4.7 ps (r37) | tree stage, r43, r36 and r37 |
 | Setup / hold at global route | 0 ps | -10.7 ps, TNS -15.4 ps / +2.5 ps at FF (func), no overflow, new derates (r43); -12.9 ps, TNS -0.12 ns / +0.1 ps at FF (func), no overflow, resistance-aware layers (r36); -3.7 ps, TNS -5.4 ps / -4.3 ps (r37); -2.3 ps / -4.2 ps (r38, split branch buffers placed apart); -8.3 ps, TNS -20.8 ps / -2.3 ps (r38b, copies beside the branch buffers) | global route, r43, r36, r37, r38 and r38b |
 | Setup after routing, extracted, aged | 0 ps | estimate (typical-only macro views): r43e (one ECO round, new derates) +10.6 ps at SS in the flow's final report, and the sign-off command's `slack` passes, with 3,667 nets unrouted, so not a sign-off; -7.9 ps at SS in `func` on r43n (5 endpoints, into a translation macro's address; routed, no ECO round, new derates); RTL of 5a27c47 under the former derates: met at every corner in both modes, worst +8.2 ps at SS in `func` (input port `fch_req_ready` into the fetch unit), +7.6 ps in the flow's final report (r42 and r41); r40 +6.3 ps; r36e -26.1 ps on 2 endpoints | flow's final report on r43e; sign-off command's `slack` on r43e, r43n, r42, r41, r40 and r36e |
@@ -110,8 +114,8 @@ sign-off run (`runs/signoff.csv`).
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | own reserved-track check on r43e; `make check-reserved-tracks` on r41 and r39 |
 | Power | no limit stated | 132.2 mW at TT on the workload run (r41 and r39; 126.2 mW on r10) | sign-off command's `power` on r41 and r39 |
 | SLVT share | at most 35 % | 7.90 % of 215,268 cells, no flop or clock buffer off LVT (r43e); 7.59 % of 214,756 on r41 | own layout check on r43e; `make check-layout` on r41 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of 179d2c8 with the bench of 8189cdb |
-| Coverage (lines / branches) | 90 % / 90 % | 100 % (878 of 878) / 100 % (357 of 357) | sign-off command's `coverage` in `make bench` (CI), RTL of 179d2c8 with the bench of 8189cdb |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (survivor: mutant 7) | `make mutants`, RTL of bc4f84b with the bench of 597f3d2 |
+| Coverage (lines / branches) | 90 % / 90 % | 100 % (907 of 907) / 100 % (366 of 366) | sign-off command's `coverage` in `make bench` (CI), RTL of bc4f84b with the bench of 597f3d2 |
 | Scan chains | 16, every chain shifts | 16 pass over 2,192 cycles (r43e); 16 over 2,180 on r41 | own scan shift simulation on r43e; `make scan-sim` on r41 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from r41 (not signed off), LEF check and read-back pass, 0 differences from the RTL's 1,616 port bits | `make views` on r41, runs/r41_third_eco_round.rst |
 | CI time | about 20 minutes | a clean-clone run of `.ci/run` of commit 9441ea0 with an empty HOME passed all 15 steps in 1,609 s (27 minutes) beside a layout run (global placement 816 s, early sign-off run 773 s, testbench with coverage 44 s, mutants 277 s); 23 minutes (1,387 s) for the landing of 479ae3d | `.ci/run` |
@@ -122,14 +126,18 @@ Closed:
 - The specification, the interface document, the integration notes, the
   design review table and the Python reference model, and Murphi models of
   the message protocol and of the bank pipeline (`make model`, outside CI).
-- RTL of every unit at full size, with all 14 macros. The RTL of 179d2c8
+- RTL of every unit at full size, with all 14 macros. The RTL of bc4f84b
   passes the testbench, the mutants' limits (29 of 30 and 20 of 20) and
-  coverage (878 of 878 lines, 357 of 357 branches), all run in CI.
-- The self-checking testbench: 12 runs pass on the RTL of 179d2c8, among
+  coverage (907 of 907 lines, 366 of 366 branches), all run in CI.
+- The self-checking testbench: 12 runs pass on the RTL of bc4f84b, among
   them one test for each resource that descriptors hold after a PCIe reset
   (window entries, hold slots, fence rows, idle), each with a slot disable
   behind a waiting packet, which stop with descriptors held on the RTL of
-  479ae3d, and a sweep of the stale judgement. The runs also passed on the
+  479ae3d, the same four after a record that moves the producer index back,
+  one with four packets ahead of the disable and one with descriptors held
+  across a PCIe reset and left behind by the first record after it, which
+  stop with descriptors held on the RTL of 24c456f, and sweeps of the stale
+  judgement and of sends around a moved-back record. The runs also passed on the
   final netlist of the frozen RTL's routed layout (`gatesim`, r10).
 - Constraints for the `func` and `shift` modes, and every flow stage from
   synthesis to GDS, and the hand-off views.
@@ -165,22 +173,21 @@ Closed:
 
 Open (each also stands in `signoff/pending` where the sign-off command judges
 it):
-- A routed layout of the current RTL and constraints (commit 179d2c8 on).
-  r43 was routed with no router violation, and r43n, its route taken
-  straight to the final stage, misses setup by 7.9 ps at SS (5 endpoints)
-  and hold by 17.1 ps at FF (8 endpoints), with 4,500 pins over the slew
-  limit at SS (runs record r43). r43e, r43 through one ECO round, its
-  swaps and the last hold pass, has 3,667 signal nets without a wire: the
-  nets of the cells that the round's design and func passes added, created
-  in sessions before the route pass, got no guide from its incremental
-  global route. The flow reads setup +10.6 ps and hold +7.1 ps on r43e and
-  the sign-off command's `slack` passes, with those nets unrouted, and its
-  `parasitics` and `lvs` fail (runs record r43e). A route of them needs
-  guides, from a full global route before the route of every net or from an
-  incremental global route in the session that creates the nets; neither
-  has been tried. The route of the changed nets alone
-  (`ECO_REROUTE=changed`) reported 5.8 million violations at 60 % of the
-  router's first pass, with the same nets unguided. On the
+- A routed layout of the current RTL and constraints (commit bc4f84b on).
+  r44 takes it from synthesis: setup -38.9 ps (TNS -924.7 ps) at SS and
+  hold -1.6 ps at FF at global route with no overflow, against -10.7 ps,
+  -15.4 ps and +2.5 ps on r43, the worst paths from the scanner's P1 key
+  register into the key window's reference counts and the release queues'
+  list heads (runs record r44). Its detailed route, ECO round, swaps, last
+  hold pass, final stage and sign-off have not run. r43 (RTL of 179d2c8)
+  was routed with no router violation, and r43n, its route taken straight
+  to the final stage, misses setup by 7.9 ps at SS and hold by 17.1 ps at
+  FF. r43e, r43 through one ECO round, left 3,667 signal nets without a
+  wire, so the sign-off command's `parasitics` and `lvs` failed on it while
+  `slack` passed (runs record r43e). The ECO route pass of commit 74f8723
+  routed every signal net of r43's func-pass database with no violation
+  (r43e2, runs record r44), which was not taken on to the final stage.
+  The last hold pass's new global route has not run on a layout. On the
   RTL of 5a27c47 under the former derates, the sign-off
   command's `slack` passed every item on r42 in both modes at every corner
   (setup +8.2 ps, hold +6.9 ps at worst), an estimate, since the macros have
@@ -265,6 +272,15 @@ it):
   stale mark at most 3.000 cycles after its transfer, and the two-cycle
   judgement first flagged a send at 2.5 ns, beyond the one cycle within
   which the interface promises a normal release.
+- Test gaps of withdrawn doorbells: the bench's sweep of sends around a
+  moved-back record took no send less than 1.05 core cycles after the
+  record, so the early end of the interface's free window is not exercised.
+  `backpressure` sends some descriptors before their slot's first record,
+  against the interface's upstream rule, and the bench then allows them
+  either form. `backpressure` also leaves `KEY_TABLE_BASE` moved without a
+  flush, so `disable_behind_hold` fails when it runs after it in one run
+  (no run has that order, and the `withdrawn_*` tests flush and reset the
+  port settings first).
 
 ## Using the repository
 
