@@ -441,12 +441,12 @@ and overflow are not measured before routing.
      - 215,268 cells, 7.90 % SLVT; 89 slew pins at SS by the sign-off command; 26 clock pins over 45 ps at SS (worst 58.7 ps); register spread 76.4 ps at SS with the macro clock pins; trunk wire off M6 and M7 367.5 um
    * - r44 withdrawn doorbells from synthesis (runs/r44_withdrawn_doorbells.rst)
      - bc4f84b
-     - global route (detailed route not finished in its session)
+     - detailed route
      - -38.9 ps at global route; -26.4 ps after the tree; +0.6 ps after placement
      - -924.7 ps at global route
      - -1.6 ps at global route (FF)
      - 0
-     -
+     - 0 router violations (76 minutes on 8 threads, peak 33.0 GB), every signal net with a wire
      - 164,823 cells from synthesis, 28,008 flops, 17.7 % SLVT; 51.3 % effective utilization at the floorplan
    * - r43e2 r43's first ECO round routed again (runs/r44_withdrawn_doorbells.rst)
      - 179d2c8, r43's func-pass database, route pass of 74f8723

@@ -95,6 +95,15 @@ utilization (r43 50.2 %).
      - -1.6 ps
      - no overflow (r43 -10.7 ps, -15.4 ps, +2.5 ps)
 
+The detailed route started once r43e2's route had ended, and took 76
+minutes on 8 threads (peak 33.0 GB) to no violation (82,796 after the
+first pass, then 15,870, 12,862, 418, 23, 3, 3 and 0), with every signal
+net routed by ``check_routed``.
+
+The sign-off command's early run passes on r44's timing-driven global
+placement (lock, placement, exceptions, sdc and constrained, 880 s on 4
+threads, 29 exceptions over 8,680 endpoints).
+
 After the tree the worst path runs from the scanner's P1 key register into
 a release queue's list head (``rest_head``), the kind that r43 also had at
 -17.2 ps. At global route the worst paths run from the same register into
@@ -125,10 +134,10 @@ its RTL is superseded and r44's detailed route needed the memory.
 Not run
 -------
 
-- r44's detailed route was held until r43e2's route ended (both routers
-  need about 33 GB of the machine's 47). Its ECO round, swaps, last hold
-  pass, final stage and every layout item of the sign-off command and of
-  the own checks are not run on r44.
+- r44's ECO round, swaps, last hold pass, final stage and every layout
+  item of the sign-off command and of the own checks are not run, nor is
+  its routed timing read: the route ended too late in its session for the
+  ECO round (about 2.5 hours).
 - The last hold pass's new global route has not run on a layout: on r43e
   it added no buffer and skipped its route. The last hold pass of r42 used
   the incremental mode in a session of its own, so its four nets may have

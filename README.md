@@ -17,7 +17,7 @@ target's script, metals M2 (blue), M3 (green), M4 (red), M5 (yellow), M6
 (magenta) and M7 (cyan). `runs/clocks.png` shows the clock tree of r41.
 
 The design is **not signed off**, and no layout of its current RTL has
-been routed. Commit bc4f84b changed the release of descriptors whose
+been taken through the ECO stage to GDS. Commit bc4f84b changed the release of descriptors whose
 doorbell the host takes back: a record that moves a slot's producer index
 back, or a slot's first record after a reset, withdraws the doorbell from the
 descriptors sent before it, and those that the index in force does not
@@ -27,8 +27,9 @@ whatever stands ahead of it in the `din_` stream. The RTL of bc4f84b passes
 the testbench (16 of 16 items, among them one test for each resource that
 such descriptors hold, and one with four packets ahead of the disable),
 coverage (907 of 907 lines, 366 of 366 branches) and the mutants (29 of 30,
-20 of 20). Run r44 takes it from synthesis on 8 threads (runs record r44)
-and has not reached the ECO stage.
+20 of 20). Run r44 takes it from synthesis on 8 threads and was routed in
+detail with no violation and every signal net routed (runs record r44), but
+has not been taken through the ECO stage.
 
 The last layout taken to the end, r43e (RTL of 179d2c8 through one ECO
 round, its threshold swaps and the last hold pass), left 3,667 signal nets
@@ -108,7 +109,7 @@ sign-off run (`runs/signoff.csv`).
 | Clock transition | 45 ps | r43e: 26 pins over at SS (worst 58.7 ps at a `pcie_clk` leaf buffer, 54.2 ps on `core_clk` at split copies of upper branch buffers), 12 at TT, 9 at FF, both modes; r43n (routed, no ECO round): 31 pins over at SS (worst 61.1 ps at a split copy of an upper branch buffer) and 8 at FF, both modes at SS; r41: 20 pins over at SS (worst 66.2 ps, an upper buffer of the output buffer's entry clocks), 16 at TT (62.0 ps) and 16 at FF (61.3 ps), both modes (r41); r40 17 at SS, worst 64.2 ps | own clock check (six runs) on r43e and r43n; `make check-clocks` on r41 and r40 |
 | Clock skew (register arrival spread) | 80 ps | 76.4 ps at SS, 58.0 ps at TT and 50.6 ps at FF, both modes, the macro clock pins included (r43e); 76.6 ps at SS in both modes and 51.7 ps at FF in `func`, the 14 macro clock pins included, r43n (routed, no ECO round; TT and shift FF not run); without the macro pins: 62.1 ps at SS, 52.9 ps at TT, 47.8 ps at FF, both modes (r41); r40 60.0 ps at SS | same |
 | Trunk segments on M6 and M7 | every segment | 474 of 7,525 off M6 and M7 (367.5 um), 675 vias and 97 patches off the stacks (r43e); 411 of 7,614 off M6 and M7 (303.7 um), 564 vias and 74 patches off the stacks (r41); 408 of 7,652 (303.9 um) on r40 | own trunk check on r43e; `make check-trunks` on r41 and r40 |
-| Router violations | 0 | 0 after r43e's ECO route of every net (77 minutes, peak 32.3 GB), which left 3,667 nets without a wire and without a violation; 0 after the route of r43 (85 minutes on 8 threads, peak 32.6 GB); 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r43, r39, r40, r41, r36e and r36n |
+| Router violations | 0 | 0 after r44's route (bc4f84b, 76 minutes on 8 threads, peak 33.0 GB, every signal net routed); 0 after r43e2's ECO route pass of 74f8723 (94 minutes on 6 threads, every signal net routed); 0 after r43e's ECO route of every net (77 minutes, peak 32.3 GB), which left 3,667 nets without a wire and without a violation; 0 after the route of r43 (85 minutes on 8 threads, peak 32.6 GB); 0 after the route (80 minutes on 8 threads) and after each ECO round's route along the saved guides (90, 89 and 92 minutes, peak 38.9 GB) (r39, r40, r41), and after the last hold pass's route of four nets (r42); 0 on r36e and r36n | detailed route, r44, r43e2, r43, r39, r40, r41, r36e and r36n |
 | DRC | clean | pass on r43e (3 of 3 items on 162 of 806 windows, 2,536 s; 78,561 markers in 18 rules that stock blocks also break not judged), with 3,667 nets unrouted; pass on r41 (3 of 3 items on 162 of the die's 806 windows, 4,399 s; 76,938 markers in 16 rules that stock blocks also break are not judged by the command); pass on r40, r32n and r27 | sign-off command's `drc` on r43e, r41, r40, r32n and r27 (runs without `--record`) |
 | Static IR drop | 2 % per rail | 0.98 % on VDD and 1.04 % on VSS at 132.2 mW, worst at the pins of bank 2's tag macro (r41, and the same on r39, drop map of r39 in runs/r39_ir_drop_map.png) | sign-off command's `power` and `ir` on r41 and r39 |
 | Supply vias off the reserved M7 tracks | none on a track | pass (0 of 6,700 VDD and 6,600 VSS shapes on M7 on a reserved track) | own reserved-track check on r43e; `make check-reserved-tracks` on r41 and r39 |
@@ -178,8 +179,9 @@ it):
   hold -1.6 ps at FF at global route with no overflow, against -10.7 ps,
   -15.4 ps and +2.5 ps on r43, the worst paths from the scanner's P1 key
   register into the key window's reference counts and the release queues'
-  list heads (runs record r44). Its detailed route, ECO round, swaps, last
-  hold pass, final stage and sign-off have not run. r43 (RTL of 179d2c8)
+  list heads (runs record r44). Its detailed route ended with no violation
+  and every signal net routed (76 minutes on 8 threads). Its ECO round,
+  swaps, last hold pass, final stage and sign-off have not run. r43 (RTL of 179d2c8)
   was routed with no router violation, and r43n, its route taken straight
   to the final stage, misses setup by 7.9 ps at SS and hold by 17.1 ps at
   FF. r43e, r43 through one ECO round, left 3,667 signal nets without a
