@@ -28,7 +28,7 @@ KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ZIPPED_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib.gz)
 UNZIPPED_LIBS := $(patsubst $(KIT_LIB)/%.gz,$(FLOW_DIR)/lib/%,$(ZIPPED_LIBS))
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt eco-hold final gds views check-floorplan check-floorplan-cases picture clock-picture layout-picture early clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco-vt eco2 eco2-vt eco3 eco3-vt eco-hold route-fix check-route-fix-cases final gds views check-floorplan check-floorplan-cases picture clock-picture layout-picture early clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -227,7 +227,26 @@ $(FLOW_DIR)/5_eco_hold.odb: $(FLOW_DIR)/eco_hold.sha
 
 eco-hold: $(FLOW_DIR)/5_eco_hold.odb
 
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_eco_hold.odb FORCE
+# Mend the violations that the last detailed route left, by routing the
+# nets that the router's report names again
+$(FLOW_DIR)/route_fix.sha: $(FLOW_DIR)/5_eco_hold.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/reports/5_eco_hold_drc.rpt $(SETUP) flow/route_fix.tcl flow/checks.tcl flow/trunk_guides.tcl -- threads=$(NUM_CORES) rounds=$(ECO_ROUNDS)
+
+$(FLOW_DIR)/5_route_fix.odb: $(FLOW_DIR)/route_fix.sha
+	$(RUN_OPENROAD) -log $(LOGS)/5_route_fix.log flow/route_fix.tcl
+
+route-fix: $(FLOW_DIR)/5_route_fix.odb
+
+# A router report with violations must fail the route fix stage's reading
+check-route-fix-cases:
+	@mkdir -p $(CASES_DIR)
+	@status=0; ROUTE_FIX_READ_ONLY=1 ROUTE_FIX_REPORT=tests/cases/router_report_shorts.rpt \
+	  $(RUN_OPENROAD) -log $(CASES_DIR)/route_fix_shorts.log flow/route_fix.tcl > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "route_fix: 3 violations in" $(CASES_DIR)/route_fix_shorts.log; then \
+	  echo "check-route-fix-cases: a report with 3 shorts ended with $$status but must fail" >&2; exit 1; fi
+	@echo "check-route-fix-cases: the report with violations failed"
+
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/5_route_fix.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) flow/final.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sha

@@ -1,7 +1,7 @@
 # Checks run on every landing
 
 SIGNOFF_CONFIG ?= signoff/kpf.toml
-CI_STEPS := test bench mutants xprop xprop-cases check-floorplan-cases check-clocks-cases check-layout-cases check-trunks-cases check-lef-cases check-views-cases check-reserved-tracks-cases
+CI_STEPS := test bench mutants xprop xprop-cases check-floorplan-cases check-clocks-cases check-layout-cases check-trunks-cases check-lef-cases check-views-cases check-reserved-tracks-cases check-route-fix-cases
 CI_FLOW_STEPS := gpl early check-floorplan
 CI_CHECK_CORES ?= 6
 CI_FLOW_CORES ?= 8

@@ -414,12 +414,22 @@ count (``NUM_CORES``, 8 by default).
        round's swapped layout (``5_eco_vt.odb``, or the second or third
        round's with ``ECO_ROUNDS=2`` or ``3``) and its extracted wires, with
        every net routed globally and only the new buffers' nets routed in
-       detail
+       detail; where the detailed router finds a pin without an access point
+       (DRT-1231), the wires of the nets within 2 um of it are taken away and
+       the route runs again, at most five times
      - a placement violation, an unrouted net without guides before the
-       detailed route, a signal net without a wire after it
+       detailed route, a signal net without a wire after it, a sixth pin
+       without an access point or any other failure of the detailed router
+   * - ``route-fix``
+     - ``5_route_fix.odb``, the nets named in the router's report of the
+       last detailed route (the last hold pass's, or the route pass's when
+       the hold pass routes nothing) routed again along fresh guides, up to
+       three times; ``5_eco_hold.odb`` unchanged when the report is empty
+     - a report that cannot be read, a violation that names no net, a
+       violation left after the third route, a signal net without a wire
    * - ``final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` from
-       ``5_eco_hold.odb``
+       ``5_route_fix.odb``
      - a placement violation
    * - ``gds``
      - ``6_final.gds``
@@ -523,10 +533,30 @@ Results
      - 7 and 1
      - +7.6
      - 0
+   * - ``eco`` (r44, shift, design, func and route passes)
+     - 9, 9, 31 and 79
+     - -51.2 before the func pass's repair, -38.6 after the route
+     -
+   * - ``eco-vt`` (r44, extraction and swaps)
+     - 3 and 11
+     - +8.4
+     - 0
+   * - ``eco-hold`` (r44, one DRT-1231 route again)
+     - 51
+     - +8.4
+     - 0
+   * - ``route-fix`` (r44, 3 shorts)
+     - 27
+     - +8.4
+     - 0
+   * - ``final`` and ``gds`` (r44)
+     - 9 and 1
+     - +8.4
+     - 0
 
 The rows up to ``early`` come from the first placed run with the depth script
-(runs record r04), and the rows from ``route`` on from r39 to r42, with
-extracted wires.
+(runs record r04), and the rows from ``route`` on from r39 to r42 and
+r44, with extracted wires.
 Timing-driven global placement takes most of the time, in the placer's
 rounds of slew and fanout repair, and other jobs shared the machine during
 these runs. Slack is taken at the slow corner with placement parasitics,

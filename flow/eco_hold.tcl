@@ -8,6 +8,7 @@ file mkdir $build/reports
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set tag [expr {$rounds == 1 ? "5_eco" : "5_eco$rounds"}]
 read_db $build/${tag}_vt.odb
+file delete -force $build/reports/5_eco_hold_drc.rpt
 set block [ord::get_db_block]
 set_barred_cells
 set ::clock_tree_built 1
@@ -71,6 +72,8 @@ puts "eco_hold: $added hold buffers, [dict size $touched] nets to route"
 # would only read the wires back.
 if {![dict size $touched]} {
   check_placement -verbose
+  # The route pass's report stands for the layout (route fix stage)
+  file copy -force $build/reports/${tag}_drc.rpt $build/reports/5_eco_hold_drc.rpt
   write_db $build/5_eco_hold.odb
   exit
 }
@@ -92,7 +95,68 @@ global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
   -congestion_report_file $build/reports/5_eco_hold_congestion.rpt
 apply_trunk_guides $build/${tag}_trunk_guides.txt
 check_guides
-detailed_route -output_drc $build/reports/5_eco_hold_drc.rpt -verbose 1
+
+# Route again after a pin without an access point
+# On r44 the router stopped four minutes into its first pass with DRT-1231
+# on the D pin of a register whose net the pass had not touched, its access
+# points shut by the kept wires around it. The wires of that pin's net and
+# of the nets of every cell within 2 um of it are taken away, and the route
+# runs again, at most five times.
+proc unroute_around_pin {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_hold: no cell for the pin $pin_name"
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco_hold: pin $pin_name without an access point, wires of $destroyed nets around it taken away"
+}
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_eco_hold_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr attempt
+  if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} "$log\n$message" -> pin_name]} {
+    error "eco_hold: detailed route failed: $message"
+  }
+  unroute_around_pin $pin_name
+  check_guides
+}
 check_routed
 check_placement -verbose
 write_db $build/5_eco_hold.odb

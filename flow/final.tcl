@@ -4,7 +4,7 @@ source flow/checks.tcl
 file mkdir $build/reports
 
 # The layout after the last hold repair
-read_db $build/5_eco_hold.odb
+read_db $build/5_route_fix.odb
 set_barred_cells
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
