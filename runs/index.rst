@@ -440,14 +440,14 @@ and overflow are not measured before routing.
      - 0 router violations, 3,667 nets left without a wire; sign-off ``drc`` passes, ``lvs`` and ``parasitics`` fail on the opens
      - 215,268 cells, 7.90 % SLVT; 89 slew pins at SS by the sign-off command; 26 clock pins over 45 ps at SS (worst 58.7 ps); register spread 76.4 ps at SS with the macro clock pins; trunk wire off M6 and M7 367.5 um
    * - r44 withdrawn doorbells from synthesis (runs/r44_withdrawn_doorbells.rst)
-     - bc4f84b
-     - detailed route
-     - -38.9 ps at global route; -26.4 ps after the tree; +0.6 ps after placement
-     - -924.7 ps at global route
-     - -1.6 ps at global route (FF)
-     - 0
-     - 0 router violations (76 minutes on 8 threads, peak 33.0 GB), every signal net with a wire
-     - 164,823 cells from synthesis, 28,008 flops, 17.7 % SLVT; 51.3 % effective utilization at the floorplan
+     - bc4f84b; ECO round of ae26051, last hold pass and route fix stage of 5abd9e2
+     - GDS and sign-off command (not ``clocks``, ``routing`` or ``--record``)
+     - +3.2 ps (sign-off command, SS, ``func``); +8.4 ps in the final report; -38.9 ps at global route; -26.4 ps after the tree; +0.6 ps after placement
+     - 0 routed; -924.7 ps at global route
+     - +6.9 ps routed (sign-off command, FF); -1.6 ps at global route (FF)
+     - 0 at global route
+     - 0 router violations after the route (76 minutes on 8 threads, peak 33.0 GB), the ECO route pass (79 minutes, peak 34.0 GB) and the route fix stage (3 shorts of the last hold pass mended); drc, lvs, parasitics, power, ir, equiv and gatesim pass; 147 pins over 75 ps at SS, 65 at TT, 54 at FF (worst 190.9 ps); clock skew 107.3 ps at SS, 8 clock pins over 45 ps at SS
+     - 164,823 cells from synthesis, 28,008 flops, 17.7 % SLVT; 51.3 % effective utilization at the floorplan; 221,737 cells and 8.31 % SLVT at the end
    * - r43e2 r43's first ECO round routed again (runs/r44_withdrawn_doorbells.rst)
      - 179d2c8, r43's func-pass database, route pass of 74f8723
      - ECO route pass
